@@ -1,0 +1,33 @@
+// Behavioural model of the fakeram7_64x256 macro
+
+module fakeram7_64x256 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [255:0] rd_out;
+  input [5:0] addr_in;
+  input we_in;
+  input [255:0] wd_in;
+  input clk;
+  input ce_in;
+
+  reg [255:0] memory [0:63];
+
+  // Read the old word, also on a write, and replace the word on a write
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+    else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule

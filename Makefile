@@ -1,0 +1,174 @@
+# Engine build
+
+SHELL := /bin/bash
+DESIGN := gce_engine
+NUM_CORES := 8
+BUILD := build/flow
+KIT := build/kit
+
+include tools/tools.mk
+
+# Sources, packages first
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/gce_engine_func.sdc
+SDC_SHIFT := constraints/gce_engine_shift.sdc
+
+# Kit and reduced stack
+FLOW_HOME ?= /opt/orfs/flow
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := $(KIT)/asap7
+TECH_LEF := $(KIT)/asap7_tech_m7.lef
+REMOVED_LAYERS := M8 M9 V7 V8
+
+# Liberty at the slow corner, every threshold, SRAMs last
+LIB_DIR := $(KIT_SOURCE)/lib/NLDM
+THRESHOLDS := LVT RVT SLVT
+SYNTH_LIBS := $(foreach vt,$(THRESHOLDS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(foreach name,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(LIB_DIR)/$(name).lib)
+
+# The platform's barred cells, and DFFHQx4, which has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
+EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
+EQUIV_STAGE ?= 3_place
+EQUIV_WALL ?= 1800
+
+# The stock flow, on the reduced platform, with the synthesized netlist taken as done
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD) \
+	PLATFORM_DIR=$(CURDIR)/$(PLATFORM_DIR) \
+	TECH_LEF=$(CURDIR)/$(TECH_LEF) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
+	OPENROAD_EXE=$(ROUTER) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all stack synth floorplan place check-place place-defs equiv-synth equiv-place flow-ci cts route gds clean
+
+all: place
+
+# Reduced stack: the kit's technology LEF without M8, M9, V7 and V8, and a
+# platform copy that uses it, with the kit's own files linked
+stack: $(PLATFORM_DIR)/.made
+
+$(TECH_LEF): scripts/reduce_stack.tcl
+	mkdir -p $(KIT)
+	tclsh scripts/reduce_stack.tcl $(KIT_SOURCE)/lef/asap7_tech_1x_201209.lef $@ $(REMOVED_LAYERS)
+
+$(PLATFORM_DIR)/.made: $(TECH_LEF) scripts/reduce_stack.tcl
+	rm -rf $(PLATFORM_DIR)
+	mkdir -p $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/openRoad
+	for entry in $(KIT_SOURCE)/*; do \
+		case $$(basename $$entry) in lef|openRoad|KLayout|setRC.tcl) ;; *) ln -s $$entry $(PLATFORM_DIR)/ ;; esac; \
+	done
+	cp -r $(KIT_SOURCE)/KLayout $(PLATFORM_DIR)/
+	for lef in $(KIT_SOURCE)/lef/*.lef; do ln -s $$lef $(PLATFORM_DIR)/lef/; done
+	ln -sf $(CURDIR)/$(TECH_LEF) $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	ln -s $(KIT_SOURCE)/openRoad/pdn $(KIT_SOURCE)/openRoad/tapcell.tcl $(PLATFORM_DIR)/openRoad/
+	tclsh scripts/reduce_stack.tcl $(KIT_SOURCE)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(REMOVED_LAYERS)
+	tclsh scripts/reduce_stack.tcl $(KIT_SOURCE)/setRC.tcl $(PLATFORM_DIR)/setRC.tcl $(REMOVED_LAYERS)
+	touch $@
+
+# Synthesis at the slow corner, then the flow's database of the netlist
+synth: $(RESULTS)/1_synth.odb
+
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	NUM_CORES=$(NUM_CORES) DESIGN=$(DESIGN) \
+		$(SYNTHESIZE) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -A7 '^cells' $(SYNTH_DIR)/synth.log
+
+$(RESULTS)/1_synth.odb: $(NETLIST) $(SDC_FUNC) $(PLATFORM_DIR)/.made
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(NETLIST) $(RESULTS)/1_synth.v
+	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+
+# Floorplan, macros, pins, taps and power grid
+floorplan: synth
+	$(FLOW) floorplan
+
+# Global placement with scan stitching, resizing and detailed placement
+place: floorplan
+	$(FLOW) place
+
+# The flow's checks after global placement, in each mode
+check-place: synth
+	$(FLOW) 3_3_place_gp
+	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+		log=$(BUILD)/check_place_$$(basename $$sdc .sdc).log; \
+		CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$$sdc CHECK_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+		CHECK_LOG=$$log PLATFORM_DIR=$(PLATFORM_DIR) \
+			$(LAYOUT_SESSION) flow/check_place.tcl 2>&1 | tee $$log; \
+		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# DEFs of the floorplan, global placement and detailed placement, for
+# sign-off's early run and the own checks
+place-defs: place
+	for stage in 2_floorplan 3_3_place_gp 3_place; do \
+		DEF_DB=$(RESULTS)/$$stage.odb DEF_OUT=$(RESULTS)/$$stage.def \
+			$(LAYOUT_SESSION) flow/write_def.tcl > $(BUILD)/write_def_$$stage.log 2>&1 || exit 1; \
+	done
+
+# Equivalence of the synthesized netlist with the RTL. The checker refuses
+# paths through links, so it runs in the real folder.
+equiv-synth: $(NETLIST)
+	rm -rf $(EQUIV_DIR)/synth
+	mkdir -p $(EQUIV_DIR)/synth/in
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/synth/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/synth/reference.log 2>&1
+	cp $(NETLIST) $(EQUIV_DIR)/synth/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
+	$(call equiv_job,$(EQUIV_RTL_JOB),$(EQUIV_DIR)/synth)
+	cd $(EQUIV_DIR)/synth && $(EQUIV_CHECK) job.yaml
+
+# Equivalence of the last placed netlist with the synthesized one, register by
+# register, which equiv-synth ties to the RTL. The scan outputs come off both,
+# since the chains are stitched in the layout.
+equiv-place: synth equiv-synth
+	$(FLOW) $(CURDIR)/$(RESULTS)/$(EQUIV_STAGE).odb
+	rm -rf $(EQUIV_DIR)/place
+	mkdir -p $(EQUIV_DIR)/place/in
+	NETLIST_DB=$(RESULTS)/1_synth.odb NETLIST_OUT=$(EQUIV_DIR)/place/in/synthesized.v DROP_PORTS=scan_out \
+		$(LAYOUT_SESSION) flow/write_netlist.tcl > $(EQUIV_DIR)/place/synthesized.log 2>&1
+	NETLIST_DB=$(RESULTS)/$(EQUIV_STAGE).odb NETLIST_OUT=$(EQUIV_DIR)/place/in/netlist.v DROP_PORTS=scan_out \
+		$(LAYOUT_SESSION) flow/write_netlist.tcl > $(EQUIV_DIR)/place/netlist.log 2>&1
+	$(call equiv_job,$(EQUIV_GATES_JOB),$(EQUIV_DIR)/place)
+	cd $(EQUIV_DIR)/place && $(EQUIV_CHECK) job.yaml
+
+equiv_job = sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(NUM_CORES)|' -e 's|@WALL@|$(EQUIV_WALL)|' \
+	-e "s|@LIBS@|$(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),'$(lib)',)|" -e 's|,]|]|' $(1) > $(2)/job.yaml
+
+# Through global placement and its checks, as CI runs it, then detailed
+# placement for the DEFs
+flow-ci: stack
+	$(MAKE) synth
+	$(MAKE) check-place
+	$(MAKE) place-defs
+	$(MAKE) equiv-place
+
+# Clock tree, routing and the final views
+cts: place
+	$(FLOW) cts
+
+route: cts
+	$(FLOW) route
+
+gds: route
+	$(FLOW) finish
+
+clean:
+	rm -rf $(BUILD) $(KIT)

@@ -1,0 +1,52 @@
+# Engine layout settings
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = gce_engine
+export DESIGN_NICKNAME = gce_engine
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/gce_engine_func.sdc
+
+# Netlist from synthesis, which runs outside the stock flow
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/gce_engine.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# Libraries: LVT gives flops, clock buffers and taps; RVT serves the cells
+# that the RTL instantiates; SLVT is held to its share by synthesis.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_NAMES = fakeram_256x128 fakeram7_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# Macros: 4 x 16.72 x 84.0 + 4 x 16.72 x 21.6 + 3 x 33.25 x 46.8 = 11,731 um2.
+# Standard cells after synthesis: 6,690 um2, then 13,053 flops swapped for their
+# scan twins (+0.073 um2 each) and 153 um2 of taps and end caps: 7,795 um2.
+# Core at 52% utilization: (11,731 + 7,795) / 0.52 = 37,550 um2, at 1.4:1 about
+# 229.3 x 163.8 um. On the grids: 228.744 x 163.35 um (2,118 x 0.108 wide, 605
+# rows of 0.27 high), 37,365 um2 and 52.3% at the start of placement.
+# The core sits 2.052 x 2.16 um inside the die, on the site and track grids.
+export DIE_AREA = 0 0 232.848 167.67
+export CORE_AREA = 2.052 2.16 230.796 165.51
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_report.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl

@@ -8,6 +8,10 @@ KIT := build/kit
 
 include tools/tools.mk
 
+# Own checks, on the detailed-placed DEF until there is a routed one
+PLACED_DEF := build/flow/results/asap7/gce_engine/base/3_place.def
+include scripts/checks.mk
+
 # Sources, packages first
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/gce_engine_func.sdc
@@ -158,7 +162,9 @@ flow-ci: stack
 	$(MAKE) synth
 	$(MAKE) check-place
 	$(MAKE) place-defs
-	$(MAKE) equiv-place
+
+# Both equivalence jobs, RTL to synthesis and synthesis to the placed netlist
+equivalence-ci: equiv-place
 
 # Clock tree, routing and the final views
 cts: place

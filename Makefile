@@ -57,7 +57,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all stack synth floorplan place check-place place-defs equiv-synth equiv-place flow-ci cts route gds clean
+.PHONY: all stack synth floorplan place check-place place-defs equiv-synth equiv-place flow-ci equivalence-ci cts route gds clean
 
 all: place
 

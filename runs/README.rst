@@ -1,0 +1,43 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derate and 30 ps setup uncertainty, read from the flow's
+own reports unless the row says sign-off. Before the clock tree the clocks are
+ideal. Area is the standard-cell area without taps, macros excluded. The record
+of each run is in the file that the first column names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `r01 <r01_trial_synthesis.rst>`_
+     - 25860c6
+     - synthesis, R = 2 and R = 1
+     - met (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 39,214 / 34,860
+     - 6,690 / 6,039
+   * - `r02 <r02_first_placement.rst>`_
+     - aecea14
+     - detailed placement
+     - +58.0
+     - 0
+     - not judged (ideal clocks)
+     - 57 edges in a trial global route
+     - n/a
+     - 43,530
+     - 7,846

@@ -173,15 +173,21 @@ module gce_egress (
 
   always_ff @(posedge output_clock) begin
     m_axis_tdata <= {({192{~head_narrow}} & head_high), head_low};
-    m_axis_tuser <= head_kind;
   end
 
+  // Keep the record kind known from reset on, since it is a control output
   always_ff @(posedge clk) begin
     if (rst | port_reset) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tuser <= 2'b00;
     end
-    else if (load) begin
-      m_axis_tvalid <= head_filled;
+    else begin
+      if (load) begin
+        m_axis_tvalid <= head_filled;
+      end
+      if (pop) begin
+        m_axis_tuser <= head_kind;
+      end
     end
   end
 

@@ -44,9 +44,7 @@ module gce_expander
   logic          clear;
 
   logic [6:0]    fetch_column;
-  logic          fetch_parity;
   logic          queue_room;
-  logic          tile_room;
   logic          fetch;
   logic          seed_ce;
   logic [5:0]    seed_address;
@@ -77,6 +75,27 @@ module gce_expander
   logic          pop;
   logic [127:0]  held_result [RESULT_SLOTS];
   logic [127:0]  held_head;
+
+  logic [7:0]    load_position;
+  logic [6:0]    load_column;
+  logic          load_parity;
+  logic          load_open;
+  logic          load_write;
+  logic [127:0]  load_data;
+
+  logic [7:0]    pick_position;
+  logic [6:0]    pick_column;
+  logic          pick_parity;
+  logic          pick_loaded;
+  logic          pick_room;
+  logic          pick_read;
+  logic          pick_landing;
+  logic          pick_landing_parity;
+  logic [127:0]  pick_data;
+
+  logic [1:0]    correction_count;
+  logic [1:0]    correction_slot;
+  logic [127:0]  correction_queue [2];
 
   logic [6:0]    land_column;
   logic          land_parity;
@@ -115,9 +134,15 @@ module gce_expander
   logic [1:0]    buffer_busy;
   logic [1:0]    buffer_full;
   logic [1:0]    buffer_write;
+  logic [1:0]    buffer_load;
+  logic [1:0]    buffer_pick;
+  logic [1:0]    buffer_read;
   logic [1:0]    buffer_ce;
+  logic [1:0]    buffer_we;
   logic [6:0]    buffer_address0 [2];
   logic [6:0]    buffer_address1 [2];
+  logic [63:0]   buffer_wdata0 [2];
+  logic [63:0]   buffer_wdata1 [2];
   logic [63:0]   tile0_rdata;
   logic [63:0]   tile1_rdata;
   logic [63:0]   tile2_rdata;
@@ -149,8 +174,7 @@ module gce_expander
 
   // Read seeds ahead of the requests
   assign queue_room = (queue_count == 2'd0) || (queue_count == 2'd1 && !seed_landing);
-  assign tile_room = (fetch_column != 7'd0) || !buffer_busy[fetch_parity];
-  assign fetch = cfg_valid && !seed_we && queue_room && tile_room;
+  assign fetch = cfg_valid && !seed_we && queue_room;
   assign seed_ce = seed_we || fetch;
   assign seed_address = seed_we ? seed_addr : fetch_column[6:1];
 
@@ -166,15 +190,11 @@ module gce_expander
   always_ff @(posedge clk) begin
     if (clear) begin
       fetch_column <= 7'd0;
-      fetch_parity <= 1'b0;
       seed_landing <= 1'b0;
     end else begin
       seed_landing <= fetch;
       if (fetch) begin
         fetch_column <= fetch_column + 7'd1;
-      end
-      if (fetch && fetch_column == 7'd127) begin
-        fetch_parity <= !fetch_parity;
       end
     end
   end
@@ -318,17 +338,101 @@ module gce_expander
     end
   end
 
+  // Load correction columns into the tile buffer of their tile
+  // A packet is taken as soon as its buffer is free, not at the hash rate,
+  // because the instructions behind it in the stream wait for it. Column c
+  // sits at address c, in the words that its column block later overwrites.
+  assign load_open = (load_column != 7'd0) || !buffer_busy[load_parity];
+  assign load_write = cor_valid && load_open && !buffer_write[load_parity] && !buffer_pick[load_parity];
+  assign load_data = load_column[0] ? cor_data[255:128] : cor_data[127:0];
+
+  // Take no beat in a clearing cycle, since the column it serves is dropped
+  assign cor_ready = load_write && load_column[0] && !clear;
+
+  // Split each position into tile parity and column
+  assign load_column = load_position[6:0];
+  assign load_parity = load_position[7];
+  assign pick_column = pick_position[6:0];
+  assign pick_parity = pick_position[7];
+
+  // Read loaded corrections ahead of the landing columns
+  // The loaded flag is kept in a register, taken from next-cycle positions,
+  // to keep the position compare off the path to cor_ready.
+  assign pick_room = (correction_count == 2'd0) || (correction_count == 2'd1 && !pick_landing);
+  assign pick_read = pick_loaded && pick_room && !buffer_write[pick_parity];
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      load_position <= 8'd0;
+      pick_position <= 8'd0;
+      pick_loaded <= 1'b0;
+      pick_landing <= 1'b0;
+    end else begin
+      load_position <= load_position + {7'd0, load_write};
+      pick_position <= pick_position + {7'd0, pick_read};
+      pick_loaded <= (pick_position + {7'd0, pick_read}) != (load_position + {7'd0, load_write});
+      pick_landing <= pick_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_read) begin
+      pick_landing_parity <= pick_parity;
+    end
+  end
+
+  assign pick_data = pick_landing_parity ? {tile3_rdata, tile2_rdata} : {tile1_rdata, tile0_rdata};
+
+  // Queue the corrections read
+  assign correction_slot = correction_count - {1'b0, consume};
+
+  for (genvar j = 0; j < 2; j++) begin : g_correction
+    logic          shift;
+    logic          land;
+    logic          entry_clk;
+    logic [127:0]  entry_next;
+    logic [127:0]  column;
+
+    assign land = pick_landing && (correction_slot == 2'(j));
+
+    if (j == 1) begin : g_tail
+      assign shift = 1'b0;
+      assign entry_next = pick_data;
+    end else begin : g_body
+      assign shift = consume && (correction_count > 2'(j + 1));
+      assign entry_next = land ? pick_data : correction_queue[j + 1];
+    end
+
+    gce_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (shift || land),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      column <= entry_next;
+    end
+
+    assign correction_queue[j] = column;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      correction_count <= 2'd0;
+    end else begin
+      correction_count <= correction_slot + {1'b0, pick_landing};
+    end
+  end
+
   // Apply the correction and land the column. A column of the next block may
   // land in the last write cycle, which is the last to read the staging.
   assign stage_open = !writing || (write_step == 3'd7);
-  assign consume = (held_any || result_ours) && cor_valid && stage_open;
+  assign consume = (held_any || result_ours) && (correction_count != 2'd0) && stage_open;
 
   assign source_data = held_any ? held_head : exp_result;
-  assign correction = land_column[0] ? cor_data[255:128] : cor_data[127:0];
+  assign correction = correction_queue[0];
   assign column_data = source_data ^ (correction & {128{column_mask}});
-
-  // Take no beat in a clearing cycle, since the column it serves is dropped
-  assign cor_ready = consume && land_column[0] && !clear;
 
   // The offset bit is looked up a cycle early to keep the 128-way select off
   // the landing path.
@@ -440,7 +544,7 @@ module gce_expander
       buffer_full <= 2'b00;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (fetch && fetch_column == 7'd0 && fetch_parity == 1'(b)) begin
+        if (load_write && load_column == 7'd0 && load_parity == 1'(b)) begin
           buffer_busy[b] <= 1'b1;
         end
         if (tile_written && write_parity == 1'(b)) begin
@@ -455,46 +559,69 @@ module gce_expander
   end
 
   // Drive the tile buffer macros
+  // A block write goes first, then a correction read, then a correction load.
+  // The transposed read only meets a full buffer, which takes none of these.
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     assign buffer_write[b] = writing && write_parity == 1'(b);
-    assign buffer_ce[b] = buffer_write[b] || (reading && read_parity == 1'(b));
-    assign buffer_address0[b] = buffer_write[b] ? write_address : read_address0;
-    assign buffer_address1[b] = buffer_write[b] ? write_address : read_address1;
+    assign buffer_pick[b] = pick_read && pick_parity == 1'(b);
+    assign buffer_load[b] = load_write && load_parity == 1'(b);
+    assign buffer_read[b] = reading && read_parity == 1'(b);
+    assign buffer_ce[b] = buffer_write[b] || buffer_pick[b] || buffer_load[b] || buffer_read[b];
+    assign buffer_we[b] = buffer_write[b] || buffer_load[b];
+
+    always_comb begin
+      if (buffer_write[b]) begin
+        buffer_address0[b] = write_address;
+        buffer_address1[b] = write_address;
+      end else if (buffer_read[b]) begin
+        buffer_address0[b] = read_address0;
+        buffer_address1[b] = read_address1;
+      end else if (buffer_pick[b]) begin
+        buffer_address0[b] = pick_column;
+        buffer_address1[b] = pick_column;
+      end else begin
+        buffer_address0[b] = load_column;
+        buffer_address1[b] = load_column;
+      end
+    end
+
+    assign buffer_wdata0[b] = buffer_write[b] ? write_data0 : load_data[63:0];
+    assign buffer_wdata1[b] = buffer_write[b] ? write_data1 : load_data[127:64];
   end
 
   gce_sram_128x64 u_tile0 (
     .clk   (clk),
     .ce    (buffer_ce[0]),
-    .we    (buffer_write[0]),
+    .we    (buffer_we[0]),
     .addr  (buffer_address0[0]),
-    .wdata (write_data0),
+    .wdata (buffer_wdata0[0]),
     .rdata (tile0_rdata)
   );
 
   gce_sram_128x64 u_tile1 (
     .clk   (clk),
     .ce    (buffer_ce[0]),
-    .we    (buffer_write[0]),
+    .we    (buffer_we[0]),
     .addr  (buffer_address1[0]),
-    .wdata (write_data1),
+    .wdata (buffer_wdata1[0]),
     .rdata (tile1_rdata)
   );
 
   gce_sram_128x64 u_tile2 (
     .clk   (clk),
     .ce    (buffer_ce[1]),
-    .we    (buffer_write[1]),
+    .we    (buffer_we[1]),
     .addr  (buffer_address0[1]),
-    .wdata (write_data0),
+    .wdata (buffer_wdata0[1]),
     .rdata (tile2_rdata)
   );
 
   gce_sram_128x64 u_tile3 (
     .clk   (clk),
     .ce    (buffer_ce[1]),
-    .we    (buffer_write[1]),
+    .we    (buffer_we[1]),
     .addr  (buffer_address1[1]),
-    .wdata (write_data1),
+    .wdata (buffer_wdata1[1]),
     .rdata (tile3_rdata)
   );
 

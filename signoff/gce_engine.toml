@@ -53,8 +53,30 @@ modes = ["func"]
 stages = 2
 reason = "rst_n is asynchronous to clk and is synchronized, assertion and release, by gce_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
+# Clock, reset and scan pins in mode func, with the same driver and load as the streams
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Mode shift: every port against scan_clk, 1 ns of the 5 ns period outside the block
+[[timing.port]]
+name = "*"
 modes = ["shift"]
-reason = "in scan shift test_mode holds the internal reset inactive, and the synchronizer flops shift through plain scan muxes"
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

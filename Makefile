@@ -7,10 +7,12 @@ BUILD := build/flow
 KIT := build/kit
 
 include tools/tools.mk
+include tools/sim.mk
 
 # Own checks, on the detailed-placed DEF until there is a routed one
 PLACED_DEF := build/flow/results/asap7/gce_engine/base/3_place.def
 include scripts/checks.mk
+include scripts/dft.mk
 
 # Sources, packages first
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -22,7 +24,9 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR := $(KIT)/asap7
 TECH_LEF := $(KIT)/asap7_tech_m7.lef
-REMOVED_LAYERS := M8 M9 V7 V8
+# V9 and the pad layer go too: with M9 gone they join nothing, and the
+# router's checker stops on a cut layer without vias (DRT-0233)
+REMOVED_LAYERS := M8 M9 V7 V8 V9 Pad
 
 # Liberty at the slow corner, every threshold, SRAMs last
 LIB_DIR := $(KIT_SOURCE)/lib/NLDM
@@ -34,6 +38,12 @@ SYNTH_LIBS := $(foreach vt,$(THRESHOLDS), \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 MACRO_LIBS := $(foreach name,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(LIB_DIR)/$(name).lib)
+
+# Each corner's Liberty, for the reports and views that load one corner at a time
+CORNER_NAMES := slow fast typical
+CORNER_LIBS_slow := $(SYNTH_LIBS) $(MACRO_LIBS)
+CORNER_LIBS_fast := $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MACRO_LIBS)
+CORNER_LIBS_typical := $(subst _SS_,_TT_,$(SYNTH_LIBS)) $(MACRO_LIBS)
 
 # The platform's barred cells, and DFFHQx4, which has no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -57,12 +67,13 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all stack synth floorplan place check-place place-defs equiv-synth equiv-place flow-ci equivalence-ci cts route gds clean
+.PHONY: all stack synth floorplan place check-place place-defs equiv-synth equiv-place flow-ci equivalence-ci cts route eco gds picture views signoff signoff-quick clock-report clean
 
 all: place
 
-# Reduced stack: the kit's technology LEF without M8, M9, V7 and V8, and a
-# platform copy that uses it, with the kit's own files linked
+# Reduced stack: the kit's technology LEF without M8, M9, V7, V8 and what
+# lies above them, and a platform copy that uses it, with the kit's own
+# files linked
 stack: $(PLATFORM_DIR)/.made
 
 $(TECH_LEF): scripts/reduce_stack.tcl
@@ -173,8 +184,86 @@ cts: place
 route: cts
 	$(FLOW) route
 
-gds: route
+# Timing ECO on the routed design, on extracted parasitics. Its database
+# takes the place of the routed one, so the final stage starts from it.
+LOGS := $(BUILD)/logs/asap7/$(DESIGN)/base
+ECO_IN := $(RESULTS)/5_3_fillcell.odb
+ECO_OUT := $(RESULTS)/5_4_eco.odb
+FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+eco: route
+	$(MAKE) --no-print-directory $(ECO_OUT)
+
+$(ECO_OUT): $(ECO_IN) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	ECO_IN=$(ECO_IN) ECO_OUT=$@ ECO_SDC_FUNC=$(SDC_FUNC) ECO_SDC_SHIFT=$(SDC_SHIFT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_LIBS_SLOW="$(CORNER_LIBS_slow)" ECO_LIBS_FAST="$(CORNER_LIBS_fast)" ECO_MACRO_LIBS=$(words $(MACRO_LIBS)) \
+	DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
+		$(LAYOUT_SESSION) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -30 $(LOGS)/5_4_eco.log; exit 1)
+	grep -A1 -E '^eco: |worst slack|^tns' $(LOGS)/5_4_eco.log
+	cp $@ $(RESULTS)/5_route.odb
+
+# Final database, DEF and GDS merged from it, and the own layer check
+gds: eco
 	$(FLOW) finish
+	$(MAKE) --no-print-directory check-gds-layers
+
+# Picture of the final layout for the README
+doc/layout.png: $(RESULTS)/6_final.gds scripts/layout_picture.py
+	$(CHECK_PYTHON) scripts/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ 800
+
+picture: doc/layout.png
+
+# Hand-off views: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at each
+# corner, each corner in a session of its own
+VIEWS := build/views
+VIEW_SDC := $(VIEWS)/$(DESIGN)_views.sdc
+
+views: gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_SDC)
+	$(foreach corner,$(CORNER_NAMES),$(call write_views,$(corner),$(if $(filter slow,$(corner)),1,0)))
+	ls -l $(VIEWS)
+
+define write_views
+VIEW_DESIGN=$(DESIGN) VIEW_CORNER=$(1) VIEW_SHARED=$(2) VIEW_DIR=$(VIEWS) VIEW_DB=$(RESULTS)/6_final.odb \
+	VIEW_SDC=$(VIEW_SDC) VIEW_LIBS="$(CORNER_LIBS_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYOUT_SESSION) flow/write_views.tcl > $(VIEWS)/views_$(1).log 2>&1 || (tail -20 $(VIEWS)/views_$(1).log; exit 1)
+
+endef
+
+# Sign-off: the whole command, then the own scripts on the final layout
+SIGNOFF_OUT := build/signoff/full
+
+# The grid check reads the final DEF with the reduced stack, whose clock
+# non-default rule names no layer above M7
+FINAL_LEFS := $(TECH_LEF) $(sort $(wildcard $(KIT_SOURCE)/lef/asap7sc7p5t_28_*_1x_220121a.lef)) \
+	$(foreach name,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(KIT_SOURCE)/lef/$(name).lef)
+
+signoff: views
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory clock-report check-slvt check-gds-layers \
+		CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_SPEF_slow=$(VIEWS)/$(DESIGN)_slow.spef CLOCK_SPEF_fast=$(VIEWS)/$(DESIGN)_fast.spef
+	scripts/check_grid_tracks.tcl --def $(RESULTS)/6_final.def $(foreach lef,$(FINAL_LEFS),--lef $(lef))
+
+signoff-quick:
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/quick
+
+# Skew and insertion delay at registers and macro clock pins, corner by corner
+CLOCK_REPORT_DB ?= $(RESULTS)/4_cts.odb
+clock-report:
+	$(foreach corner,slow fast,$(call clock_report,$(corner)))
+
+define clock_report
+CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_SDC=$(SDC_FUNC) CLOCK_CORNER=$(1) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	CLOCK_LIBS="$(CORNER_LIBS_$(1))" CLOCK_SPEF=$(CLOCK_SPEF_$(1)) \
+	$(LAYOUT_SESSION) scripts/clock_report.tcl > $(BUILD)/clock_report_$(1).log 2>&1 \
+	|| (grep '^clock report:' $(BUILD)/clock_report_$(1).log; tail -5 $(BUILD)/clock_report_$(1).log; exit 1)
+	grep '^clock report:' $(BUILD)/clock_report_$(1).log
+
+endef
 
 clean:
 	rm -rf $(BUILD) $(KIT)

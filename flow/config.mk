@@ -40,7 +40,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/pdn_report.tcl
+# The post-grid hook bridges the macro grids to the core grid, then reports
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_bridges.tcl
+export GRID_BRIDGE_REACH = 16
+export GRID_BRIDGE_VIA = via6_7_544_288_*
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -50,3 +53,26 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Clock tree
+# The tree is built from the clock mux output with LVT buffers alone, and
+# timing is repaired in the hook once the SDC has been read with the tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export ENGINE_SDC = $(SDC_FILE)
+export CTS_MAX_SKEW = 25
+# SRAM clocks: aim 40 ps (slow corner) ahead of the registers that drive
+# them, through an own buffer fed from a tree net within 120 um
+export SRAM_CLOCK_ADVANCE = 40
+export SRAM_CLOCK_REACH = 120
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export PORT_BUFFER_SKIP = clk scan_clk
+export SCAN_ENABLE_SLEW_MARGIN = 20
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export ROUTE_LAYER_ADJUSTMENT = 0.25

@@ -115,13 +115,19 @@ set reorder_height [expr {[$reorder_master getHeight] / double($dbu)}]
 # Seeds in the north-west corner, mirrored so that its pins face east to the expander
 place [lindex $seeds 0] 0 [on_grid [expr {$core_height - $seed_height}] $row_height down] MY down
 
+# Macros that would abut leave a gap instead. Their M4 obstructions reach
+# their edges, so abutting banks broke M4 spacing, and the lowest pin of an
+# upper tile could not be reached beside the tile below.
+set macro_gap 1.0
+
 # Tile buffers as a 2 x 2 block in the south-west corner, all pins facing east.
 # The west column's pins face a channel that the east column leaves open.
 set tile_east_x [on_grid [expr {$tile_width + $channel}] $site_width up]
-foreach tile $tiles x [list 0 0 $tile_east_x $tile_east_x] y [list 0 $tile_height 0 $tile_height] {
+set tile_upper_y [expr {$tile_height + $macro_gap}]
+foreach tile $tiles x [list 0 0 $tile_east_x $tile_east_x] y [list 0 $tile_upper_y 0 $tile_upper_y] {
     place $tile $x [on_grid $y $row_height up] MY up
 }
-soft_blockage $tile_width 0 $tile_east_x [expr {2 * $tile_height}]
+soft_blockage $tile_width 0 $tile_east_x [expr {2 * $tile_height + $macro_gap}]
 
 # Label banks along the north edge in two pairs, each pair's pin edges facing
 # across a channel. R180 and MX put the address and control pins at the bottom,
@@ -129,7 +135,7 @@ soft_blockage $tile_width 0 $tile_east_x [expr {2 * $tile_height}]
 set bank_y [on_grid [expr {$core_height - $bank_height}] $row_height down]
 set x3 [on_grid [expr {$core_width - $egress_band - $bank_width}] $site_width down]
 set x2 [on_grid [expr {$x3 - $channel - $bank_width}] $site_width down]
-set x1 [on_grid [expr {$x2 - $bank_width}] $site_width down]
+set x1 [on_grid [expr {$x2 - $macro_gap - $bank_width}] $site_width down]
 set x0 [on_grid [expr {$x1 - $channel - $bank_width}] $site_width down]
 foreach bank $banks x [list $x0 $x1 $x2 $x3] orient {R180 MX R180 MX} {
     set placed_y [place $bank $x $bank_y $orient down]
@@ -137,6 +143,14 @@ foreach bank $banks x [list $x0 $x1 $x2 $x3] orient {R180 MX R180 MX} {
 set bank_y $placed_y
 soft_blockage [expr {$x0 + $bank_width}] $bank_y $x1 $core_height
 soft_blockage [expr {$x2 + $bank_width}] $bank_y $x3 $core_height
+
+# Keep cells back from the mouths of the two bank channels, where the wires
+# to the control pins turn up into them. The first global route overflowed
+# there (M2, M4 and M6, 106% at the bottom of the bank2 and bank3 channel).
+set mouth_depth 10.0
+set mouth_margin 10.0
+soft_blockage [expr {$x0 + $bank_width - $mouth_margin}] [expr {$bank_y - $mouth_depth}] [expr {$x1 + $mouth_margin}] $bank_y
+soft_blockage [expr {$x2 + $bank_width - $mouth_margin}] [expr {$bank_y - $mouth_depth}] [expr {$x3 + $mouth_margin}] $bank_y
 
 # Reorder buffer along the south edge east of centre, pins facing west with the
 # address and control pins on top, toward the sequencer band

@@ -44,10 +44,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # Macro grids: M5 straps cross each SRAM to pick up its M4 supply pins, and M6
-# runs twice as dense over it, up to the core grid's M7
+# runs denser over it, up to the core grid's M7. A pitch of 3 um leaves room
+# for the bridges that join these stripes to the core grid beside each macro.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -starts_with POWER -halo 2.0
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 1.134 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.712 -pitch 2.0 -offset 1.0
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 1.212 -pitch 3.0 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078

@@ -41,3 +41,33 @@ of each run is in the file that the first column names.
      - n/a
      - 43,530
      - 7,846
+   * - `r03 <r03_clock_tree.rst>`_
+     - ea83e47
+     - clock tree (cts5)
+     - +33.7
+     - 0
+     - +9.9
+     - 62 edges at a trial global route
+     - n/a
+     - 43,530 placed, plus 3,228 hold buffers
+     - n/a
+   * - `r04 <r04_routing.rst>`_
+     - ea83e47
+     - sign-off (route4)
+     - +40.1 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 47 edges, within the real tracks
+     - 0
+     - 40,079 synthesized
+     - 8,747
+   * - `r05 <r05_grid_bridges.rst>`_
+     - ea83e47
+     - sign-off (route6)
+     - +45.8 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 59 edges, within the real tracks
+     - 0
+     - 39,882 synthesized, 52,143 placed
+     - 8,726

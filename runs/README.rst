@@ -2,6 +2,11 @@
 Runs
 ====
 
+The RTL is frozen at commit c72b25d. At freeze the design synthesizes to
+39,882 cells on a core of 228.744 x 163.35 um inside a die of 232.848 x 167.67
+um, from the 52% starting utilization at 1.40:1. A later RTL change needs a
+reason from a report, a review or a failing test.
+
 Each row is a run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derate and 30 ps setup uncertainty, read from the flow's
 own reports unless the row says sign-off. Before the clock tree the clocks are

@@ -205,13 +205,22 @@ and XORs in correction column i where bit i of D is 1. Tiles are stored as
 8-by-8-bit blocks. Eight columns are staged (1,024 bits) and written as
 sixteen 64-bit words, and a row block is read back as sixteen words that give
 eight 128-bit labels. A tile takes two 128x64 macros, and two tiles make a
-double buffer, so tile t + 1 is expanded while tile t is read out. Labels
+double buffer, so tile t + 1 is expanded while tile t is read out.
+
+A correction packet is copied into the tile buffer of its tile, one column a
+cycle, as soon as that buffer is free, and each column is read back just
+before its hash result lands. Taking corrections only as results landed would
+hold the shared ingress stream for about 590 cycles a tile, and the
+instructions behind it would then starve the hash, so tiles would start every
+1,088 cycles instead of 640. Each correction column goes to the words that its
+own column block overwrites later, so nothing is lost. Labels
 travel in OT-index order, two to a 256-bit word, to the reorder buffer over a
 path that crosses the hash and carries two register stages.
 
 The reorder buffer holds 256 labels in 128 words. A label sits in slot
-j mod 256 with a tag of the upper index bits, and its valid and consumed bits
-are registers. The expander writes a word only when both labels that it
+j mod 256. Because words are filled in index order, a filled word inside the
+window always holds the queried index, so a fill pointer, a filled bit per
+word and a consumed bit per label replace a tag. The expander writes a word only when both labels that it
 replaces have been consumed, which is why the window is counted in words. An
 evaluator INPUT asks for its index, waits while the label is absent, then
 takes it and writes it to its result bank two cycles later. A configuration

@@ -21,12 +21,13 @@ Views
    * - Abstract
      - ``gce_engine.lef``
    * - Timing models
-     - ``gce_engine_slow.lib`` and ``gce_engine_fast.lib``, each written with
-       only its own corner loaded
+     - ``gce_engine_slow.lib``, ``gce_engine_typical.lib`` and
+       ``gce_engine_fast.lib``, each written with only its own corner loaded
    * - Netlist
      - ``gce_engine.v``
    * - Parasitics
-     - ``gce_engine_slow.spef`` and ``gce_engine_fast.spef``
+     - ``gce_engine_slow.spef``, ``gce_engine_typical.spef`` and
+       ``gce_engine_fast.spef``
    * - Constraints
      - ``gce_engine_func.sdc`` and ``gce_engine_shift.sdc``
 
@@ -79,7 +80,7 @@ After a scan test, reset the block before functional use.
 Scan
 ====
 
-The 13,053 functional flip-flops are stitched into 16 chains of 815 or 816
+The 13,329 functional flip-flops are stitched into 16 chains of 833 or 834
 flops, from ``scan_in[i]`` to ``scan_out[i]``. No chain inverts. ``scan_en``
 also opens every clock gate. ``scan_out`` is unspecified in mode ``func``.
 

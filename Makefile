@@ -242,8 +242,9 @@ SIGNOFF_OUT := build/signoff/full
 FINAL_LEFS := $(TECH_LEF) $(sort $(wildcard $(KIT_SOURCE)/lef/asap7sc7p5t_28_*_1x_220121a.lef)) \
 	$(foreach name,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(KIT_SOURCE)/lef/$(name).lef)
 
-signoff: views
+signoff: views place-defs
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory scan-sim reset-sim check-floorplan check-feed-points
 	$(MAKE) --no-print-directory clock-report check-slvt check-gds-layers \
 		CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_SPEF_slow=$(VIEWS)/$(DESIGN)_slow.spef CLOCK_SPEF_fast=$(VIEWS)/$(DESIGN)_fast.spef
 	scripts/check_grid_tracks.tcl --def $(RESULTS)/6_final.def $(foreach lef,$(FINAL_LEFS),--lef $(lef))

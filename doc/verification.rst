@@ -144,7 +144,8 @@ Each of these was seen failing once on a bad input made for the purpose.
        distinct pattern through each chain in a four-state simulation and
        compares the output at the traced length and polarity.
      - A cut chain, two chains with swapped tails, one flop with its scan
-       enable tied low.
+       enable tied low. On the final netlist of run route6 all 16 chains of
+       833 to 834 flops shift correctly.
    * - ``make reset-sim``
      - A four-state simulation of the RTL from an unknown state, with the
        minimum reset. No control output may be unknown after reset.

@@ -76,3 +76,13 @@ of each run is in the file that the first column names.
      - 0
      - 39,882 synthesized, 52,143 placed
      - 8,726
+   * - `r06 <r06_tile_block_move.rst>`_
+     - ea83e47 with the tile block moved
+     - power and drop (not kept)
+     - +59.4 (flow)
+     - 0
+     - +11.4 (flow)
+     - not read
+     - not read
+     - n/a
+     - n/a

@@ -122,18 +122,12 @@ set macro_gap 1.0
 
 # Tile buffers as a 2 x 2 block in the south-west corner, all pins facing east.
 # The west column's pins face a channel that the east column leaves open.
-# The block stands 16 um east of the core edge, so that the VSS feed columns at
-# x = 30 and 70 um of the die run over its two columns and the VDD columns at
-# 10 and 50 um lie within 8 um of them. At the core edge the tiles drew their
-# VSS current 27 um along the grid from the nearest feed point. The 16 um strip
-# of rows left at the edge is wide enough for taps.
-set tile_west_x [on_grid 16.0 $site_width up]
-set tile_east_x [on_grid [expr {$tile_west_x + $tile_width + $channel}] $site_width up]
+set tile_east_x [on_grid [expr {$tile_width + $channel}] $site_width up]
 set tile_upper_y [expr {$tile_height + $macro_gap}]
-foreach tile $tiles x [list $tile_west_x $tile_west_x $tile_east_x $tile_east_x] y [list 0 $tile_upper_y 0 $tile_upper_y] {
+foreach tile $tiles x [list 0 0 $tile_east_x $tile_east_x] y [list 0 $tile_upper_y 0 $tile_upper_y] {
     place $tile $x [on_grid $y $row_height up] MY up
 }
-soft_blockage [expr {$tile_west_x + $tile_width}] 0 $tile_east_x [expr {2 * $tile_height + $macro_gap}]
+soft_blockage $tile_width 0 $tile_east_x [expr {2 * $tile_height + $macro_gap}]
 
 # Label banks along the north edge in two pairs, each pair's pin edges facing
 # across a channel. R180 and MX put the address and control pins at the bottom,

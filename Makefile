@@ -243,11 +243,14 @@ FINAL_LEFS := $(TECH_LEF) $(sort $(wildcard $(KIT_SOURCE)/lef/asap7sc7p5t_28_*_1
 	$(foreach name,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(KIT_SOURCE)/lef/$(name).lef)
 
 signoff: views place-defs
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory scan-sim reset-sim check-floorplan check-feed-points
-	$(MAKE) --no-print-directory clock-report check-slvt check-gds-layers \
-		CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_SPEF_slow=$(VIEWS)/$(DESIGN)_slow.spef CLOCK_SPEF_fast=$(VIEWS)/$(DESIGN)_fast.spef
-	scripts/check_grid_tracks.tcl --def $(RESULTS)/6_final.def $(foreach lef,$(FINAL_LEFS),--lef $(lef))
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim reset-sim check-floorplan check-feed-points || status=1; \
+	$(MAKE) --no-print-directory -k clock-report check-slvt check-gds-layers \
+		CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_SPEF_slow=$(VIEWS)/$(DESIGN)_slow.spef \
+		CLOCK_SPEF_fast=$(VIEWS)/$(DESIGN)_fast.spef || status=1; \
+	scripts/check_grid_tracks.tcl --def $(RESULTS)/6_final.def $(foreach lef,$(FINAL_LEFS),--lef $(lef)) || status=1; \
+	exit $$status
 
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/quick

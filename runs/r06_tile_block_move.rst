@@ -31,3 +31,11 @@ was not kept. The next attempt should place the tile block so that each tile
 has a fed strap of both nets over it and check that the bridges of both nets
 land, before a full run. The drop stays open at its best figure, 6.57% on
 VSS from route6.
+
+This floorplan was also the one committed when ``make signoff`` was first run
+from a clean checkout (commit dfcd4af): the flow rebuilt every stage to the
+GDS and the views, and the whole sign-off gave SIGNOFF FAIL with 26 checks
+passing and the drop failing on both rails as above (the lock is not
+applicable outside the project's own tree). The recipe then stopped before
+the own scripts, so it now runs them after a failing verdict and fails at the
+end. The floorplan was put back to that of route6.

@@ -13,6 +13,7 @@ include tools/sim.mk
 PLACED_DEF := build/flow/results/asap7/gce_engine/base/3_place.def
 include scripts/checks.mk
 include scripts/dft.mk
+include scripts/views.mk
 
 # Sources, packages first
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -207,9 +208,9 @@ gds: eco
 	$(FLOW) finish
 	$(MAKE) --no-print-directory check-gds-layers
 
-# Picture of the final layout for the README
-doc/layout.png: $(RESULTS)/6_final.gds scripts/layout_picture.py
-	$(CHECK_PYTHON) scripts/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ 800
+# Picture of the final placement for the README: macros named, cells by unit
+doc/layout.png: $(RESULTS)/6_final.def scripts/layout_picture.py
+	$(CHECK_PYTHON) scripts/layout_picture.py $< $@ --width 800 $(foreach lef,$(FINAL_LEFS),--lef $(lef))
 
 picture: doc/layout.png
 
@@ -246,7 +247,7 @@ signoff: views place-defs
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k scan-sim reset-sim check-floorplan check-feed-points || status=1; \
-	$(MAKE) --no-print-directory -k clock-report check-slvt check-gds-layers \
+	$(MAKE) --no-print-directory -k clock-report check-slvt check-gds-layers check-views \
 		CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_SPEF_slow=$(VIEWS)/$(DESIGN)_slow.spef \
 		CLOCK_SPEF_fast=$(VIEWS)/$(DESIGN)_fast.spef || status=1; \
 	scripts/check_grid_tracks.tcl --def $(RESULTS)/6_final.def $(foreach lef,$(FINAL_LEFS),--lef $(lef)) || status=1; \

@@ -32,6 +32,22 @@ and a record must hold while it is stalled. A watchdog ends a run after
 1,000,000 cycles, or after 20,000 cycles without progress. A passing run ends
 with ``BENCH PASS``.
 
+Every evaluator INPUT carries noise in bit 18, which the engine ignores for
+the evaluator, so every run holds that rule against the model. The bench also
+checks that each configuration packet spans more cycles, from the transfer of
+beat 0 to that of beat 70, than the hash latency (``HASH_LATENCY``, 21). The
+expander relies on that margin, because it drops every hash result that
+returns after a new configuration until it makes its own first request, and
+it makes none before beat 70.
+
+The design's own assertions (the sequencer protocol in the hash) stop the run
+with a fatal error. A four-state simulator carries on after ``$error``, so a
+run could otherwise fire an assertion and still end in ``BENCH PASS``. The
+bench holds the assertions off until it releases its first reset, because
+the state before that reset is arbitrary and the internal reset does not mark
+it: it reaches the core four edges after ``rst_n`` falls, and ``test_mode``
+masks it.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84
@@ -61,7 +77,9 @@ with ``BENCH PASS``.
        (``ERR_OT_WINDOW``) and consumed indices (``ERR_OT_CONSUMED``).
    * - garbler
      - Garbler inputs among evaluator inputs, a burst of 16, AND gates on
-       garbler labels.
+       garbler labels. Then a session of 65,600 garbler inputs with an AND
+       gate every 16,384, which carries the garbler input counter out of its
+       low 16-bit chunk (332,879 cycles, about 6 s in Verilator).
    * - backpressure
      - Random ingress gaps and random ``m_axis_tready``, including a
        300-cycle egress hold.
@@ -81,6 +99,39 @@ with ``BENCH PASS``.
      - Random values on every input, ``test_mode``, ``scan_en`` and
        ``scan_clk`` included, then a minimum-length reset and a fully checked
        program.
+
+Each of these checks was seen failing once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Seen failing on
+   * - Design assertions stop the run
+     - A copy of the hash whose slot assertion lost its ``entry_open`` term.
+       The expand run stops at 78 ns, and a four-state run of
+       ``reset_random`` stops at 324 ns, each with ``entry into an occupied
+       slot`` and without ``BENCH PASS``.
+   * - Assertions held off until the first reset
+     - The bench as it was, which armed them from time zero. A four-state run
+       of ``reset_random`` stops at 2.8 ns, in the random phase, with
+       ``seq_start4 without seq_want and seq_free4``. Two-state runs from a
+       random start (Verilator, ``+verilator+rand+reset+2``) of
+       ``workload`` and ``reset_random`` stop at time zero with
+       ``seq_in_valid outside a booked entry`` for seeds 1 and 3.
+   * - Configuration packet against the hash latency
+     - ``HASH_LATENCY`` set to 80 in a copy of the package. Every run stops
+       at its first configuration with ``configuration packet of 71 beats
+       spans 70 cycles, not more than the hash latency of 80``.
+   * - Bit 18 of an evaluator INPUT
+     - A copy of the sequencer that decodes an evaluator INPUT with bit 18
+       set as a garbler INPUT. The bench as it was passes it, and the expand
+       and window runs now fail at their first ``REC_DECODE`` of such a
+       label.
+   * - Garbler input counter
+     - Mutant 95 below. The garbler run fails at record 512 of
+       ``garbler_count``.
 
 Figures
 =======
@@ -114,17 +165,48 @@ checks on commit c72b25d, with ``ROUND_UNITS`` = 2.
 Coverage and mutants
 ====================
 
-On commit c72b25d the twelve runs reach 99.8% of the RTL's lines and 99.7% of
-its branches. The benches catch 93% of the drawn mutants and 95% of the
-control mutants. Three mutants survive:
+With the ``garbler_count`` session in the garbler run, the twelve runs reach
+99.8% of the RTL's lines (836 of 838) and 99.7% of its branches (339 of
+340), the same as before it. The benches catch 93.3% of the drawn mutants
+(28 of 30) and 100% of the control mutants (20 of 20, one more proved
+equivalent), up from 95%. These figures come from ``signoff run
+signoff/gce_engine.toml --only coverage`` and ``--only mutants``, each with
+its own ``--out`` folder. The garbler run now catches mutant 95, bit 9 of
+the next value of the garbler input counter's low chunk stuck at 0, at
+garbler input 512. That mutant was listed as a clear value stuck at the
+value it already has, but the stuck bit is the register's input after the
+clear multiplexer, so bit 9 of the count can never rise.
 
-- The clock input of the reorder buffer's state clock gate inverted. The state
-  registers then update on the falling edge, from inputs that are already
-  stable, and no port sees a difference in a zero-delay simulation.
-- The carry flag of the second chunk of the garbler-input counter stuck at 0.
-  It matters only after 65,536 garbler inputs, which no short run reaches.
-- A bit of the same counter's clear value stuck at 0, which the clear value
-  already is.
+Two mutants survive:
+
+- Mutant 9, the clock input of the reorder buffer's state clock gate
+  inverted. The label state registers then load on the falling edge of
+  ``clk``, from values that settled after the rising edge, so the next
+  rising edge sees the new state half a cycle early. The other readers of
+  that state already allow for a write in the same cycle, so only the lookup
+  status changes, for a query whose label word is written in that cycle. An
+  evaluator INPUT that waits for its label therefore takes it one cycle
+  sooner, and the records stay the same. In the window run the second record
+  leaves in cycle 1663 instead of 1664, and in a directed program
+  (configuration, correction of tile 0, then INPUT and OUTPUT of labels 0 to
+  5) the first ``REC_DECODE`` leaves in cycle 762 instead of 763. The other
+  eleven runs keep every record in its cycle. The interface leaves this
+  timing free, so no check of the bench can fail on it, and only a
+  cycle-exact comparison with the unchanged design catches it in
+  simulation. In a netlist the paths into the label state become half-cycle
+  paths. Synthesis of the mutated RTL times them against a required time of
+  409 ps instead of about 880 ps and still meets them, by 1.9 ps at its
+  estimate, so static timing may not catch it either. A scan shift through a netlist with these
+  flops on the falling edge would shorten its chains. That test needs a
+  layout of the mutated design and was not run.
+- Mutant 14, the full flag of the second chunk of the garbler input counter
+  stuck at 0. The flag marks bits 31:16 of the count as all ones, so the
+  count first goes wrong at garbler input 2^32 (4,294,967,296), not at
+  65,536. At one garbler INPUT per 5 cycles that takes about 2.1e10 cycles,
+  three to five days at the 55,000 to 90,000 cycles per second that
+  Verilator gives this bench, so no run reaches it. A simulation of the
+  counter alone with 4-bit chunks, with the same change, first differs at
+  count 256, as expected.
 
 Own checks
 ==========
@@ -177,18 +259,16 @@ Each of these was seen failing once on a bad input made for the purpose.
 Known gaps
 ==========
 
-- Bit 18 of an evaluator INPUT is ignored by the design, but the bench always
-  sends it as 0, so that rule is not exercised.
-- In a four-state run of ``reset_random``, the hash's protocol assertions fire
-  during the random phase before the first reset, while ``test_mode`` is
-  random and the internal reset is held off. The run still ends in
-  ``BENCH PASS``. Verilator, which sign-off uses, starts from zeros and does
-  not show it.
+- Mutants 9 and 14 survive, for the reasons given under Coverage and mutants.
 - The scan shift simulation has no delays, so shift timing rests on static
   timing in mode ``shift``. Capture is not simulated.
-- The expander drops hash results that arrive after a new configuration. That
-  rests on the configuration packet (71 beats) being longer than the hash
-  latency (21 cycles), which no test varies.
+- The check of the configuration packet against the hash latency works at the
+  ports. It bounds the margin from the transfer of beat 0 to that of beat 70,
+  and cannot see when the expander applies the configuration or makes its
+  first request.
+- The design's assertions run in sign-off only in Verilator, from a start of
+  zeros. The four-state runs of the bench, in which every run passes with no
+  assertion fired, are made by hand.
 - The label interval is steady only if the program runs well past the
   measurement window. The workload consumes 1,152 labels for a window of
   labels 128 to 640.

@@ -307,18 +307,19 @@ module gce_hash
   assign seq_result = result;
 
   // Sequencer protocol
+  // A violation ends the run, because a four-state simulator carries on after $error and the bench would still pass.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!seq_start4 || (seq_want && seq_free4))
-        else $error("seq_start4 without seq_want and seq_free4");
+        else $fatal(1, "seq_start4 without seq_want and seq_free4");
       assert (!seq_start1 || (seq_want && seq_free1))
-        else $error("seq_start1 without seq_want and seq_free1");
+        else $fatal(1, "seq_start1 without seq_want and seq_free1");
       assert (!(seq_start4 && seq_start1))
-        else $error("seq_start4 and seq_start1 together");
+        else $fatal(1, "seq_start4 and seq_start1 together");
       assert (seq_in_valid == booked[0])
-        else $error("seq_in_valid outside a booked entry");
+        else $fatal(1, "seq_in_valid outside a booked entry");
       assert (!enter || entry_open)
-        else $error("entry into an occupied slot");
+        else $fatal(1, "entry into an occupied slot");
     end
   end
 

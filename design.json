@@ -55,7 +55,7 @@
       "tests/cases"
     ],
     "data": [],
-    "seconds": 12,
+    "seconds": 13,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

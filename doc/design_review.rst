@@ -10,11 +10,12 @@ that covers the case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 9 37 16
+   :widths: 34 8 32 14 12
 
    * - Failing case
      - Severity
      - Fix
+     - Fault
      - Covered by
    * - A garbler INPUT that takes its label from a COT row leaks the offset.
        With bit 1 on OT index 7 and evaluator choice 0, the evaluator holds
@@ -23,6 +24,7 @@ that covers the case.
      - A garbler INPUT takes no COT label. Its zero label is H(D, Tgi(k)) in
        a tweak domain of its own, and its record carries
        W0 xor (bit ? D : 0).
+     - ``garbler_cot_label``
      - garbler
    * - Claiming hash slots only once they are free spaces back-to-back ANDs
        24 to 25 cycles apart with R = 2. The next AND reads only when the last
@@ -31,12 +33,14 @@ that covers the case.
      - Slot calendar. Slots are booked at issue and the operands are read so
        that the first hash reaches the entry mux as the slot's previous hash
        leaves. The expander takes only unbooked slots.
+     - ``hash_slot_when_free``
      - workload
    * - XOR r5 = r1 ^ r2 issues in cycle 0 and XOR r6 = r5 ^ r3 in cycle 1.
        The second finds r5 pending and bank 2 being written, and stalls.
      - High
      - XOR results never set the scoreboard. An operand taken from the bypass
        needs no bank read and no conflict check.
+     - ``xor_no_bypass``
      - xor_chain
    * - XOR 0x102 = 0x005 ^ 0x007 needs two reads of bank 0 through one port,
        so the same conflict recurs every cycle and issue hangs. XOR w, w hangs
@@ -45,6 +49,7 @@ that covers the case.
      - Two operands in one bank are read in two cycles through a holding
        register, and the same wire twice is read once. The write slot moves
        to match.
+     - ``same_bank_one_read``
      - same_bank
    * - With labels 0 to 255 present, INPUT 0, INPUT 256, INPUT 1 deadlocks.
        Label 256 needs word 0, which still holds label 1, and label 1 is
@@ -52,12 +57,14 @@ that covers the case.
      - High
      - The window is counted in words, and an INPUT outside it fails with
        ``ERR_OT_WINDOW``.
+     - ``window_in_labels``
      - window
    * - AND 0x105 is pending and never read, XOR 0x105 writes in cycle 2, and
        the AND's label lands over it in cycle 26.
      - Medium
      - An instruction whose result wire has a pending write waits (write
        after write).
+     -
      - wire_reuse
    * - ``rst_n`` falls in cycle c with tvalid and tready high. The registered
        tready stays high through c + 1, so a beat is taken on the edge at
@@ -67,11 +74,13 @@ that covers the case.
        ``core_reset`` reaches the logic, and the minimum reset length counts
        the assertion latency. The plan first cleared the ports
        asynchronously, which the row on asynchronous clearing replaces.
+     -
      - reset, reset_random
    * - An offset with bit 0 clear gives both labels of a wire the same
        permute bit, so for a = 1 the evaluator decrypts the wrong row.
      - Low
      - A configuration with D[0] = 0 fails with ``ERR_OFFSET_BIT0``.
+     -
      - illegal
    * - The tile buffers (8 mW in 1,444 um2) lay west of the first VSS feed
        at x = 40 um, and their current crossed M6 and one M7 strap about
@@ -81,6 +90,7 @@ that covers the case.
        (30 + 40i, 30 + 40j) um, M7 straps of both nets through every feed,
        denser M6 over the macros, and the tile buffers under feed columns of
        both nets.
+     -
      - first placement, sign-off ir
    * - A 50 ps macro hold (55 ps derated) against about 31 ps of clock to
        output at FF, at 1,636 macro inputs, costs 5,000 to 8,000 hold
@@ -92,6 +102,7 @@ that covers the case.
        are placed R180 and MX so that their control pins face the band.
        ``ROUND_UNITS`` is chosen on the placed count with tree and hold
        buffers.
+     -
      - first clock tree, first placement
    * - The port budgets left out the 30 ps uncertainty and the port buffer
        (egress 937.5 - 420 = 517.5 ps), and ``m_axis_tready`` must hold
@@ -99,6 +110,7 @@ that covers the case.
      - Low
      - Budgets restated (about 220 ps of wire at the ingress, 487.5 ps at
        the egress), and ``m_axis_tready`` drives a buffer tree.
+     -
      - placed timing per port group
    * - The tweak counters restart at 0 after a reset or a new configuration
        under the same offset and seeds. Two garbler input records with the
@@ -109,6 +121,7 @@ that covers the case.
      - Every tweak carries the 62-bit session number, and the host never
        repeats a session number under the same offset or seeds, across
        resets and engines.
+     - ``tweak_without_session``
      - reconfig, garbler
    * - ``s_axis_tready`` and ``m_axis_tvalid``, cleared asynchronously as
        ``rst_n`` falls, change between clock edges. The neighbours sample
@@ -117,11 +130,13 @@ that covers the case.
      - The assertion of ``rst_n`` is synchronized as well as its release,
        and ``port_reset`` clears both outputs on a clock edge one cycle
        before ``core_reset``.
+     -
      - reset, reset_random
    * - A second evaluator INPUT for a label inside the window that has
        already been consumed waits for ever.
      - Medium
      - The INPUT fails with ``ERR_OT_CONSUMED``.
+     -
      - window, illegal
    * - Nothing defines the behaviour after OT index 65,535, where the 16-bit
        index field can no longer name the next label.
@@ -129,4 +144,5 @@ that covers the case.
      - The index wraps at 65,536, and the window and tag compares are made
        modulo 65,536. The tile count has 57 bits in the expansion tweak and
        does not wrap within a session.
+     - ``ot_index_no_wrap``, ``tile_count_wraps``
      - window, expand

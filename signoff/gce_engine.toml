@@ -80,3 +80,146 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Faults: the review's high-severity cases, then the own checks
+[[fault]]
+name = "garbler_cot_label"
+patch = "tests/faults/garbler_cot_label.patch"
+fails = "bench"
+
+[[fault]]
+name = "hash_slot_when_free"
+patch = "tests/faults/hash_slot_when_free.patch"
+fails = "bench"
+
+[[fault]]
+name = "xor_no_bypass"
+patch = "tests/faults/xor_no_bypass.patch"
+fails = "bench"
+
+[[fault]]
+name = "same_bank_one_read"
+patch = "tests/faults/same_bank_one_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "window_in_labels"
+patch = "tests/faults/window_in_labels.patch"
+fails = "bench"
+
+[[fault]]
+name = "tweak_without_session"
+patch = "tests/faults/tweak_without_session.patch"
+fails = "bench"
+
+[[fault]]
+name = "ot_index_no_wrap"
+patch = "tests/faults/ot_index_no_wrap.patch"
+fails = "bench"
+
+[[fault]]
+name = "tile_count_wraps"
+patch = "tests/faults/tile_count_wraps.patch"
+fails = "bench"
+
+# An egress pin moved to the west edge of the placed design
+[[fault]]
+name = "floorplan_pin_side"
+build = '''sed -i '/^ *- m_axis_tready + NET/,/;/s/\(FIXED\|PLACED\) ( [0-9]* /\1 ( 42 /' build/flow/results/asap7/gce_engine/base/3_place.def'''
+command = "make check-floorplan"
+says = "m_axis_tready on west, not east"
+needs = ["build/flow/results/asap7/gce_engine/base/3_place.def"]
+release = true
+
+# A die 40 um wider than the one the feed points were written for
+[[fault]]
+name = "feed_points_stale"
+build = "sed -i 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 272848 167670 ) ;/' build/flow/results/asap7/gce_engine/base/6_final.def"
+command = "make check-feed-points PLACED_DEF=build/flow/results/asap7/gce_engine/base/6_final.def"
+says = "does not match this die"
+needs = ["build/flow/results/asap7/gce_engine/base/6_final.def"]
+release = true
+
+# Every second RVT cell of the final DEF turned SLVT, about 47%
+[[fault]]
+name = "slvt_share"
+build = "sed -i '/^COMPONENTS/,/^END COMPONENTS/{0~2s/_ASAP7_75t_R + /_ASAP7_75t_SL + /}' build/flow/results/asap7/gce_engine/base/6_final.def"
+command = "make check-slvt"
+says = "FAIL: SLVT is"
+needs = ["build/flow/results/asap7/gce_engine/base/6_final.def"]
+release = true
+
+[[fault]]
+name = "gds_strap_on_m8"
+build = "python3 tests/faults/gds_strap_on_m8.py build/flow/results/asap7/gce_engine/base/6_final.gds"
+command = "make check-gds-layers"
+says = "which is M8"
+needs = ["build/flow/results/asap7/gce_engine/base/6_final.gds"]
+release = true
+
+# The M6 straps three times as wide, as make signoff runs the check
+[[fault]]
+name = "grid_wide_m6"
+build = "sed -i 's/ M6 288 + SHAPE STRIPE/ M6 864 + SHAPE STRIPE/' build/flow/results/asap7/gce_engine/base/6_final.def"
+command = "scripts/check_grid_tracks.tcl --def build/flow/results/asap7/gce_engine/base/6_final.def --lef build/kit/asap7_tech_m7.lef --lef build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef build/kit/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef build/kit/asap7/lef/fakeram_256x128.lef --lef build/kit/asap7/lef/fakeram7_128x64.lef --lef build/kit/asap7/lef/fakeram7_64x256.lef"
+says = "FAIL: M6: the grid takes"
+needs = ["build/flow/results/asap7/gce_engine/base/6_final.def"]
+release = true
+
+# The scan input of the first scan flop in the final netlist tied low
+[[fault]]
+name = "scan_chain_cut"
+build = "sed -i '0,/\\.SI([^)]*)/s//.SI(1\\x27b0)/' build/flow/results/asap7/gce_engine/base/6_final.v"
+command = "make scan-sim SCAN_NETLIST=build/flow/results/asap7/gce_engine/base/6_final.v"
+says = "the path is tied to 1'b0"
+needs = ["build/flow/results/asap7/gce_engine/base/6_final.v"]
+release = true
+
+# The sequencer's halted flag without its reset
+[[fault]]
+name = "reset_halted_unknown"
+build = "sed -i '/^ *halted <= 1.b0;/d' rtl/gce_sequencer.sv"
+command = "make reset-sim NUM_CORES=2"
+says = "s_axis_tready unknown"
+
+# The functional constraints with test_mode at 1, so clk reaches no register
+[[fault]]
+name = "clock_report_unclocked"
+build = "sed -i 's/set_case_analysis 0 \\[get_ports test_mode\\]/set_case_analysis 1 [get_ports test_mode]/' constraints/gce_engine_func.sdc"
+command = "make clock-report NUM_CORES=2"
+says = "register clock pins have no clock"
+needs = ["build/flow/results/asap7/gce_engine/base/4_cts.odb"]
+release = true
+
+# Hand-off views, each damaged in place and read back by its own check
+[[fault]]
+name = "view_lef_pin_moved"
+build = "python3 tests/faults/damage_view.py lef_pin_moved --views build/views --out build/views_bad && cp -L build/views_bad/gce_engine.lef build/views/gce_engine.lef"
+command = "make check-lef"
+says = "lies on east edge, not west"
+needs = ["build/views/gce_engine.lef", "build/kit/asap7_tech_m7.lef"]
+release = true
+
+[[fault]]
+name = "view_lib_arc_deleted"
+build = "python3 tests/faults/damage_view.py lib_arc_deleted --views build/views --out build/views_bad && cp -L build/views_bad/gce_engine_slow.lib build/views/gce_engine_slow.lib"
+command = "make check-timing-model-slow"
+says = "the model has no setup path from m_axis_tready"
+needs = ["build/views/gce_engine_slow.lib", "build/views/gce_engine_slow.spef", "build/views/gce_engine_views.sdc", "build/flow/results/asap7/gce_engine/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "view_netlist_port_renamed"
+build = "python3 tests/faults/damage_view.py netlist_port_renamed --views build/views --out build/views_bad && cp -L build/views_bad/gce_engine.v build/views/gce_engine.v"
+command = "make check-netlist"
+says = "is not in the interface"
+needs = ["build/views/gce_engine.v"]
+release = true
+
+[[fault]]
+name = "view_gds_m8_shape"
+build = "python3 tests/faults/damage_view.py gds_m8_shape --views build/views --out build/views_bad && cp -L build/views_bad/gce_engine.gds build/views/gce_engine.gds"
+command = "make check-view-gds"
+says = "which is M8"
+needs = ["build/views/gce_engine.gds"]
+release = true

@@ -14,6 +14,7 @@ PLACED_DEF := build/flow/results/asap7/gce_engine/base/3_place.def
 include scripts/checks.mk
 include scripts/dft.mk
 include scripts/views.mk
+include scripts/drop.mk
 
 # Sources, packages first
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))

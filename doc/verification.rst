@@ -40,6 +40,11 @@ expander relies on that margin, because it drops every hash result that
 returns after a new configuration until it makes its own first request, and
 it makes none before beat 70.
 
+The workload run compares its figures with the targets of *Neversink-GCE
+engine specification* (Performance targets), which the bench takes for the
+``ROUND_UNITS`` that it is built with, and ends in ``BENCH FAIL`` on any
+miss after printing every figure line.
+
 The design's own assertions (the sequencer protocol in the hash) stop the run
 with a fatal error. A four-state simulator carries on after ``$error``, so a
 run could otherwise fire an assertion and still end in ``BENCH PASS``. The
@@ -58,7 +63,8 @@ masks it.
      - Expansion, 48 AND gates each followed by 40/R - 1 independent XOR
        gates, dependent AND pairs over eight bank combinations, dependent XOR
        chains of 8 and 24 over six bank combinations, 1,500 mixed
-       instructions. Prints the five figure lines.
+       instructions. Prints the five figure lines and fails on a missed
+       target.
    * - expand
      - Four tiles consumed in shuffled blocks, every label checked through
        OUTPUT records and through XOR folds into AND tables.
@@ -132,6 +138,12 @@ Each of these checks was seen failing once on a bad input.
    * - Garbler input counter
      - Mutant 95 below. The garbler run fails at record 512 of
        ``garbler_count``.
+   * - Performance targets
+     - The faults ``hash_slot_when_free`` (AND interval 26.00 against 20)
+       and ``xor_no_bypass`` (dependent XOR 2.00 against 1), which the
+       workload run passed before, and a copy of the bench with the latency
+       and label targets set to 26 and 4. With ``ROUND_UNITS`` = 1 the run
+       passes at 40, 45, 1 and 10 cycles.
 
 Figures
 =======

@@ -40,10 +40,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-# The post-grid hook bridges the macro grids to the core grid, then reports
-export POST_PDN_TCL = $(FLOW_DIR)/pdn_bridges.tcl
-export GRID_BRIDGE_REACH = 16
-export GRID_BRIDGE_VIA = via6_7_544_288_*
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_report.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -120,14 +120,19 @@ place [lindex $seeds 0] 0 [on_grid [expr {$core_height - $seed_height}] $row_hei
 # upper tile could not be reached beside the tile below.
 set macro_gap 1.0
 
-# Tile buffers as a 2 x 2 block in the south-west corner, all pins facing east.
-# The west column's pins face a channel that the east column leaves open.
-set tile_east_x [on_grid [expr {$tile_width + $channel}] $site_width up]
-set tile_upper_y [expr {$tile_height + $macro_gap}]
-foreach tile $tiles x [list 0 0 $tile_east_x $tile_east_x] y [list 0 $tile_upper_y 0 $tile_upper_y] {
+# Tile buffers as a 2 x 2 block near the south-west corner, all pins facing
+# east. The west column's pins face a channel that the east column leaves open.
+# The tiles draw the most current per area, and in the corner itself only one
+# VSS feed point, at (30, 30) um, lay near them. Set 16 um east and 28 um north
+# of the core's corner, each tile has feed points of both nets within 30 um.
+set tile_x [on_grid 16.0 $site_width down]
+set tile_y [on_grid 28.0 $row_height up]
+set tile_east_x [on_grid [expr {$tile_x + $tile_width + $channel}] $site_width up]
+set tile_upper_y [expr {$tile_y + $tile_height + $macro_gap}]
+foreach tile $tiles x [list $tile_x $tile_x $tile_east_x $tile_east_x] y [list $tile_y $tile_upper_y $tile_y $tile_upper_y] {
     place $tile $x [on_grid $y $row_height up] MY up
 }
-soft_blockage $tile_width 0 $tile_east_x [expr {2 * $tile_height + $macro_gap}]
+soft_blockage [expr {$tile_x + $tile_width}] $tile_y $tile_east_x [expr {$tile_y + 2 * $tile_height + $macro_gap}]
 
 # Label banks along the north edge in two pairs, each pair's pin edges facing
 # across a channel. R180 and MX put the address and control pins at the bottom,
@@ -158,4 +163,3 @@ set reorder_east_x [on_grid [expr {$core_width - $egress_band - $reorder_width}]
 set reorder_west_x [on_grid [expr {$reorder_east_x - $channel - $reorder_width}] $site_width down]
 place [lindex $reorder 0] $reorder_west_x 0 R0 up
 place [lindex $reorder 1] $reorder_east_x 0 R0 up
-soft_blockage [expr {$reorder_west_x + $reorder_width}] 0 $reorder_east_x $reorder_height

@@ -6,11 +6,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails on M1 and M2, straps on M5, M6 and M7, with M7 as the block's pins
+# Core grid: rails on M1 and M2, one mesh of M5, M6 and M7 over cells and SRAMs
+# alike, with M7 as the block's pins. The SRAMs' obstructions stop at M4, so
+# the mesh runs on over them and needs no bridges. M5 and M6 use the widths of
+# the kit's wide power via rules (0.216 and 0.288 um).
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 1.134 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.712 -pitch 4.0 -offset 1.0
 
 # The chip feeds VDD at (10 + 40i, 10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um
@@ -43,12 +46,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own V6 arrays stand 34 nm apart, under the 45 nm that the rules ask
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
-# Macro grids: M5 straps cross each SRAM to pick up its M4 supply pins, and M6
-# runs denser over it, up to the core grid's M7. A pitch of 3 um leaves room
-# for the bridges that join these stripes to the core grid beside each macro.
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -starts_with POWER -halo 2.0
-add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 1.134 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 1.212 -pitch 3.0 -offset 1.0
+# SRAM supply pins
+# Each SRAM's M4 supply pins join the mesh's M5 where it crosses them. The
+# macro grid adds only these V4 cuts, and its zero halo leaves the core grid
+# whole up to the macro's edge.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078

@@ -65,7 +65,12 @@ export CTS_MAX_SKEW = 25
 export SRAM_CLOCK_ADVANCE = 40
 export SRAM_CLOCK_REACH = 120
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# Hold repair before routing aims 10 ps over the check, which already holds
+# the specification's 8 ps of uncertainty, because the ECO aims 8 ps over it on
+# extracted parasitics and the global route's estimate read up to 1.6 ps high
+# (route6). With 0 here the ECO added 248 hold cells instead of 86 (run hold5).
 export HOLD_SLACK_MARGIN = 10
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export PORT_BUFFER_SKIP = clk scan_clk
 export SCAN_ENABLE_SLEW_MARGIN = 20

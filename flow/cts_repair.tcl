@@ -124,12 +124,20 @@ foreach entry $::sram_clock_pins {
     puts [format "clock tree: %s/%s through %s from %s, arrival %.1f ps for an aim of %.1f ps" \
         $inst_name $pin_name [$buffer getName] [$best getName] $best_arrival $target]
 }
+
+# Restitch the scan chains in the order of the built tree, ahead of hold repair
+source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
+
+# Free the kit's delay cells for hold repair. The platform bars every xp cell
+# for its weak drive, but a hold cell drives one short net, and HB4xp67 gives
+# 35 ps at the fast corner in the area of a BUFx4, which gives 20.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
 # Setup and hold at both corners, then legal places for the new cells
 repair_timing_helper

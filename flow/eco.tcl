@@ -41,8 +41,10 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair setup, hold, slew and capacitance, then route and extract again;
-# fillers come out first so that new cells find room. Both margins (ps) are
-# kept because sign-off extracts afresh and times one corner at a time.
+# fillers come out first so that new cells find room. The hold margin (ps)
+# is for the chip: flat timing across a block reads hold inside it 4 to 6 ps
+# worse than the block's own timing, and this extraction differs from
+# sign-off's by up to 0.7 ps (route6). The setup margin covers the second.
 set setup_margin 5.0
 set hold_margin 8.0
 remove_fillers

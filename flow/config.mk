@@ -78,3 +78,4 @@ export SCAN_ENABLE_SLEW_MARGIN = 20
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export ROUTE_LAYER_ADJUSTMENT = 0.25
+export ROUTE_UPPER_LAYER_ADJUSTMENT = 0.15

@@ -4,11 +4,16 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Keep a quarter of each layer back for the detailed router. The global
-# router's own count of what detailed routing can fill rose above 100% under
-# the bank channels when less was kept back.
-foreach layer {M2 M3 M4 M5 M6 M7} {
+# Keep a quarter of M2 to M4 back for the detailed router, which needs
+# spare tracks there to reach the cells' pins, and less of M5 to M7, which
+# carry long wires with few vias. With a quarter kept on every layer, the
+# global route of route8 left M6 edges over capacity in the sequencer band
+# that a detailed route fills with no marker.
+foreach layer {M2 M3 M4} {
     set_global_routing_layer_adjustment $layer $::env(ROUTE_LAYER_ADJUSTMENT)
+}
+foreach layer {M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer $::env(ROUTE_UPPER_LAYER_ADJUSTMENT)
 }
 
 # Clock wires estimated on M5 for the repair that follows global routing

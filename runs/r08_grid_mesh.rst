@@ -90,6 +90,27 @@ channel. Without that blockage (r07b) the edge kept two, and 15 edges were
 left in all, nine of them in the sequencer band under the junction of banks
 1 and 2.
 
+That band, between the banks and the reorder macros, is 28 um high and is
+the only row of cells that joins the west half of the die to the east half.
+Every later run left its last edges at the middle of it, near x = 154 um,
+where the traffic between the halves is largest. Five changes to the
+placement around the band (runs e2 to e7 below) moved the overflow or made
+it worse. The overflow also varied between runs that differed only in the
+scan chains or the M6 pitch (5 edges in route7, 23 in route8), all within the
+real track count, and every detailed route ended with no marker.
+
+The last change kept a quarter of M2 to M4 back for the detailed router, as
+before, and 0.15 of M5 to M7, which carry long wires with few vias. On
+route8's clock tree database a global route alone then left 6 edges instead
+of 18. Keeping only 0.10 of M5 to M7 left none over the adjusted capacity,
+but the router then reported 117% of what detailed routing can fill at its
+tightest spot and 3% of the die above 100%, so the demand was only hidden,
+and 0.15 was kept. The flow run with it (route9) ended global routing with
+one edge over, at (153.9, 70.7) um, where an M5, an M6 and an M7 VDD shape
+and their via stack meet in the middle of the band. A run with the M5 stripes
+shifted by a quarter pitch (e8) left two edges elsewhere, so the shift was
+not kept. This one edge is listed as open.
+
 .. list-table::
    :header-rows: 1
 
@@ -125,3 +146,46 @@ left in all, nine of them in the sequencer band under the junction of banks
      - the sequencer band held to 50% density in global placement
      - 64
      - +24.5
+   * - route7
+     - r07b with the chains restitched along the tree (run r09)
+     - 5
+     - +10.0
+   * - e9
+     - route7 without the soft blockages over the bank channels
+     - 172
+     - +25.5
+   * - e10
+     - route7 with 6 um strips at the bank pin edges instead
+     - 27
+     - +35.1
+   * - route8
+     - route7 with M6 every 4.0 um and a buffer at each scan output
+     - 23
+     - +39.9
+   * - e11
+     - route8 with a placement density of 0.50
+     - 7
+     - +24.0
+   * - e12
+     - e11 with 0.15 kept back on M5 to M7
+     - 4
+     - +19.4
+   * - route9
+     - route8 with 0.15 kept back on M5 to M7
+     - 1
+     - +13.0
+   * - e8
+     - route9 with the M5 stripes a quarter pitch east
+     - 2
+     - +20.9
+
+A placement density of 0.50 (e11, e12) also cost setup slack: e12 ended its
+ECO at +10.5 ps against +45.1 ps for route8, so the density stayed at 0.60.
+
+Drop
+====
+
+Sign-off of route7 (M6 every 3.5 um) read 2.17% on VDD at tile buffer 1 and
+1.82% on VSS at tile buffer 2. The drop evaluator read 2.32% and 1.92% on
+route8, with M6 every 4.0 um. The sign-off figures of the final layout are in
+the run table.

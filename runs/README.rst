@@ -86,3 +86,43 @@ of each run is in the file that the first column names.
      - not read
      - n/a
      - n/a
+   * - `r07 <r07_drop_diagnosis.rst>`_
+     - ea83e47
+     - drop analysis of route6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r08 <r08_grid_mesh.rst>`_
+     - 7cfdde1 (route7: M6 every 3.5 um, no scan output buffer)
+     - sign-off (route7)
+     - +10.2 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 5 edges
+     - 0
+     - 46,210 placed
+     - 8,278.8
+   * - `r09 <r09_scan_hold.rst>`_
+     - be47d14 (hold4, on the route6 floorplan)
+     - GDS (hold4)
+     - +60.3
+     - 0
+     - +12.3
+     - 45 edges, within the real tracks
+     - 0
+     - 46,189 placed
+     - 8,291.7
+   * - `r10 <r10_route9_signoff.rst>`_
+     - 7d8c0ab
+     - sign-off (route9), SIGNOFF PASS
+     - +23.0 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 1 edge, within the real tracks
+     - 0
+     - 39,882 synthesized, 46,233 placed
+     - 8,332.9

@@ -6,18 +6,18 @@ gce_engine,bench_and_latency_cycles,27
 gce_engine,bench_label_interval_cycles,5
 gce_engine,bench_round_units,2
 gce_engine,bench_xor_dependent_cycles,1
-gce_engine,cell_area_um2,8725.52
+gce_engine,cell_area_um2,8332.89
 gce_engine,core_area_um2,37365.3
 gce_engine,die_area_um2,39041.6
 gce_engine,excepted_endpoints,20
 gce_engine,exceptions,12
-gce_engine,hold_slack_ns,0.010984
+gce_engine,hold_slack_ns,0.010189
 gce_engine,label_interval_by_units,10
 gce_engine,max_delays_ns,5.9375
 gce_engine,period_ns,0.9375
-gce_engine,power_mw,70.0457
+gce_engine,power_mw,70.2526
 gce_engine,round_units_built,2
-gce_engine,setup_slack_ns,0.04576
+gce_engine,setup_slack_ns,0.022997
 gce_engine,synth_cells,39882
 gce_engine,timed_endpoints,57258
-gce_engine,wire_length_um,560577
+gce_engine,wire_length_um,582449

@@ -2,97 +2,370 @@
 Integration notes
 =================
 
-The engine is delivered as a hardened flat block, ``gce_engine``, for the
-MPC offload ASIC, which places 16 copies. This note tells you what the chip
-level must provide and what the block's views assume.
+``gce_engine`` is a hard block of 232.848 by 167.67 um that holds one
+garbling engine with its 11 SRAMs, built on ASAP7 with M1 to M7 only. The
+MPC offload ASIC places 16 copies. The figures below come from run route9,
+the layout that ``make`` builds from this checkout. Its whole sign-off
+passed (``SIGNOFF PASS``), and so did the project's own checks on it: the
+scan shift and reset simulations, the clock report, and the floorplan, feed
+point, threshold voltage, layer, view and grid track checks.
+
+Placing the block
+=================
+
+The abstract (``gce_engine.lef``) is a block of class BLOCK with its origin
+at the lower-left corner of the die. It has shapes on M1 to M7 and nothing
+above. The ingress pins lie on the west edge and the egress pins on the east
+edge, both on M4, and the clock, reset and test pins on the south edge on
+M5. The supply pins are the block's M7 straps, north to south over the whole
+core, 28 of VDD and 29 of VSS.
+
+The block needs no halo of its own. Its core stands 2.052 um inside the
+outline on the east and west and 2.16 um on the north and south, and that
+ring holds only the pins. Keep the chip's rows 2 um from the outline, as
+the block keeps its own rows from each of its SRAMs.
+
+The chip feeds VDD and VSS on M7 at points on a 40 um lattice, and the block
+was analysed with VDD at (10 + 40i, 10 + 40j) um and VSS at
+(30 + 40i, 30 + 40j) um in its own frame, 24 points of each net. You must
+place the block so that exactly these points land on it. Each then lies on
+an M7 strap of its net. A chip VDD feed point must stand at the offset below
+from the placed block's lower-left corner, modulo 40 um in each direction,
+and the VSS points then fall where the lattice puts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - VDD feed point from the placed lower-left corner, modulo 40 um
+   * - R0
+     - (10, 10) um
+   * - MY
+     - (22.848, 10) um
+   * - MX
+     - (10, 37.67) um
+   * - R180
+     - (22.848, 37.67) um
+
+The block cannot be rotated by 90 degrees, because its straps and its
+supply analysis assume north-south M7.
+
+The pins lie on the kit's tracks counted from the block's lower-left corner,
+M4 pins at y = 0.012 + 0.048k um and M5 pins at x = 0.012 + 0.048k um. If
+the chip counts its tracks and its feed lattice from one origin in the same
+way, R0 meets both at origins (120i, 120j) um, since 40 um is not a multiple
+of 0.048 um and 120 um is. A mirrored block still puts every feed point on
+its strap, but its M4 pins (MX) or M5 pins (MY) then fall 8 nm off the
+chip's tracks. Use R0 unless the chip shifts its track grid at the block.
+
+Power
+=====
+
+At the testbench's sustained workload the block draws 44.3 mW at the typical
+corner. For the drop analysis sign-off adds the macro power that the
+specification gives (3 mW for each label bank and 2 mW for each other SRAM,
+26 mW in all), so the grid carries 70.3 mW, 100.4 mA on each rail at 0.7 V.
+That is 4.2 mA for each of the 24 feed points of a net on average. The
+largest are 6.4 mA on VDD at (50, 50) um and 7.9 mA on VSS at (30, 70) um,
+beside the tile buffers, from sign-off's current map.
+
+The specification allows 3% of static drop on each rail, and the chip's and
+the block's drops add. Sign-off measured the block's part from ideal sources
+at the feed points to the worst pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop (route9)
+     - Worst pin
+     - Left to the chip
+   * - VDD
+     - 2.34% (16.3 mV)
+     - Tile buffer 1, (26.40, 64.80) um
+     - 0.66% (4.7 mV)
+   * - VSS
+     - 1.93% (13.5 mV)
+     - Tile buffer 2, (63.12, 40.66) um
+     - 1.07% (7.5 mV)
+
+The chip's grid must hold every feed point within what is left, at the
+currents above. The power and drop figures rest on the SRAMs' typical power
+view and are estimates.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - ``clk``, 0.9375 ns (1,066.7 MHz)
+     - 0
+     - 0
+     - Normal operation
+   * - ``shift``
+     - ``scan_clk``, 5.0 ns (200 MHz)
+     - 1
+     - 1
+     - Scan shift
+
+The two clocks are asynchronous and never timed together. The block selects
+``scan_clk`` when ``test_mode`` is 1, through its own clock mux, and every
+register, clock gate and SRAM hangs below that mux. ``test_mode`` and
+``scan_en`` are constant in each mode, so they must settle before the first
+clock edge of the mode and hold through it. Capture is not a timed mode.
+Both AXI4-Stream interfaces run on ``clk``, so the ring stop and the memory
+fabric need no crossing.
+
+The clock tree inside the block starts at the mux. From the ``clk`` pin to
+the registers the insertion delay is 399 ps on average at the slow corner
+(386 to 416 ps) and 224 ps at the fast (215 to 234 ps), and the model
+carries it as the clock tree path of ``clk``. At the 542 port registers the
+mean arrival is 370.0 ps at the slow corner, 267.8 ps at the typical and
+209.1 ps at the fast, and no port register is more than 11.7 ps from that
+mean at the slow corner (sign-off). ``clk`` enters through a clock
+buffer beside its pin (2.5 fF). ``scan_clk`` runs unbuffered to the mux near
+the middle of the block, about 125 um of wire, and loads the chip with
+16.4 fF.
+
+Port budgets
+============
+
+The constraints give each port a delay outside the block, counted from the
+clock arrival at the block's registers. The block meets the rest of the
+period less 30 ps of setup uncertainty. Every ingress input goes straight
+into a register and every output comes straight from one. The one exception
+is ``m_axis_tready``, which holds the egress output registers through a
+buffer tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Ports
+     - Mode
+     - Outside, max and min
+     - Inside the block
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser`` in, ``s_axis_tready`` out
+     - ``func``
+     - 610 ps and 0
+     - 297.5 ps
+   * - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tuser`` out
+     - ``func``
+     - 420 ps and 0
+     - 487.5 ps
+   * - ``scan_in``, ``scan_out`` and every functional port
+     - ``shift``
+     - 1,000 ps and 0
+     - 3,970 ps
+   * - ``rst_n``
+     - both
+     - asynchronous
+     - One period to the synchronizer, no hold check
+
+The timing models give the worst port of each group as follows. Each figure
+counts from the clock edge at the ``clk`` pin. ``make check-views`` measured
+each one on the routed design with its own SDC and parasitics and on the
+model in a chip-level wrapper, and they agree within 0.71 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 11 11 11 11
+
+   * - Path
+     - Figure
+     - Slow (ps)
+     - Slack (ps)
+     - Fast (ps)
+     - Slack (ps)
+   * - Ingress input to register
+     - Latest arrival
+     - 1,032.59
+     - 39.59
+     - 1,004.10
+     - 177.64
+   * - Ingress input to register
+     - Earliest arrival
+     - 245.57
+     - 86.95
+     - 157.70
+     - 31.27
+   * - ``m_axis_tready`` to register
+     - Latest arrival
+     - 881.24
+     - 78.24
+     - 912.96
+     - 276.49
+   * - ``m_axis_tready`` to register
+     - Earliest arrival
+     - 220.95
+     - 111.57
+     - 147.22
+     - 41.75
+   * - Egress register to output
+     - Clock to output, max
+     - 692.21
+     - 143.21
+     - 354.72
+     - 330.17
+   * - Egress register to output
+     - Clock to output, min
+     - 578.55
+     - 203.86
+     - 308.73
+     - 93.01
+   * - Register to ``s_axis_tready``
+     - Clock to output, max
+     - 569.93
+     - 83.45
+     - 308.88
+     - 194.49
+   * - Register to ``s_axis_tready``
+     - Clock to output, min
+     - 487.59
+     - 119.95
+     - 270.02
+     - 62.21
+
+The worst ingress bit is ``s_axis_tdata[60]`` at the slow corner and
+``s_axis_tdata[236]`` at the fast, and the worst egress bit is
+``m_axis_tdata[225]``. The slack is the block's own, against the budgets
+above. The models were written without a driving cell on the inputs, so the
+chip's own driver and wire to the pin come on top. With the BUFx4 driver of
+the block's constraints, sign-off gives the ingress +23.0 ps of setup slack
+at the slow corner (``s_axis_tdata[100]``), the least setup slack of any
+path in the block.
+
+The model's figures and the constraints' budgets differ by an offset. The
+constraints count a port budget from the clock arrival at the block's
+registers, taken at the register nearest the mean, while the model's
+``clk`` pin carries the insertion delay and its figures count from the edge
+at that pin. The offset, which the check reads from the routed design
+with the derates of each check, is 333 to 383 ps at the slow corner and 189
+to 216 ps at the fast. At the slow corner, for example, ingress data must
+arrive by 1,032.6 ps after the edge at ``clk``, which is 649.6 ps after the
+registers' arrival of 383.0 ps, 39.6 ps more than the 610 ps that the
+outside is given. The model's own slack in a wrapper with the block's SDC is
+the layout's slack shifted by the offset, and means nothing by itself. To get
+the specified budgets at the chip, balance the chip's clock tree to the
+``clk`` pin with the model's clock tree path, so that the block's port
+registers and the neighbours' registers are clocked together.
+
+Reset
+=====
+
+``rst_n`` is asynchronous to ``clk``. The block synchronizes both edges,
+clears ``s_axis_tready`` and ``m_axis_tvalid`` on a clock edge one cycle
+before the rest of its control logic enters reset, and so never drops a
+handshake output between clock edges. Hold ``rst_n`` low for at least four
+rising edges of ``clk``, with ``clk`` running and ``test_mode`` at 0.
+``s_axis_tready`` rises no later than the eighth rising edge after
+``rst_n`` rises. SRAM contents survive a reset and are not trusted after it,
+so the host sends a new configuration. In mode ``shift`` the internal reset
+is held inactive, and the state after a scan test is arbitrary, so reset the
+block before functional use. *Neversink-GCE engine interface* (Reset) gives
+the full behaviour.
+
+Scan
+====
+
+The 13,329 flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
+Chain 0 holds 834 flops and chains 1 to 15 hold 833. A full load takes 834
+cycles of ``scan_clk``, 4.17 us at 200 MHz. Set ``test_mode`` to 1, which
+selects ``scan_clk`` and holds the internal reset inactive, and ``scan_en``
+to 1, which makes every flop shift and opens every clock gate.
+
+The kit's scan flop has only an inverted output, so every stage of a chain
+inverts, and counting the flop at ``scan_in`` as place 0, a flop at an odd
+place holds the complement of the bit shifted in. Each ``scan_out[i]`` is
+driven by a cell of its own beside the last flop, a buffer after chain 0
+and an inverter after each of chains 1 to 15, whose length is odd. Every
+``scan_out[i]`` therefore gives back ``scan_in[i]`` without inversion after
+the chain's length of shifts. The order of the flops follows the clock
+tree, not the location, and the final netlist (``gce_engine.v``) is the
+reference for the test pattern tools. ``scan_out`` is unspecified in mode
+``func``. A shift through every chain of route9's final netlist passed in
+simulation (``make scan-sim``).
+
+The timing models cover mode ``func`` only. Time the scan ports in mode
+``shift`` with the netlist, the parasitics and ``gce_engine_shift.sdc``.
 
 Views
 =====
 
-``make views`` writes the hand-off views into ``build/views/``.
+``make views`` writes the hand-off views into ``build/views/`` from the
+final database, each corner in a session of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Written at
    * - Layout
      - ``gce_engine.gds``
+     - Final layout, merged with the kit's cells
    * - Abstract
      - ``gce_engine.lef``
-   * - Timing models
-     - ``gce_engine_slow.lib``, ``gce_engine_typical.lib`` and
-       ``gce_engine_fast.lib``, each written with only its own corner loaded
+     - Final layout
    * - Netlist
      - ``gce_engine.v``
+     - Final layout, without taps, end caps and fill
+   * - Timing models
+     - ``gce_engine_slow.lib``, ``gce_engine_typical.lib``,
+       ``gce_engine_fast.lib``
+     - SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C, mode ``func``
    * - Parasitics
-     - ``gce_engine_slow.spef``, ``gce_engine_typical.spef`` and
+     - ``gce_engine_slow.spef``, ``gce_engine_typical.spef``,
        ``gce_engine_fast.spef``
+     - The kit's one extraction rule set, so they are not RC corners
    * - Constraints
-     - ``gce_engine_func.sdc`` and ``gce_engine_shift.sdc``
+     - ``gce_engine_func.sdc``, ``gce_engine_shift.sdc``, and
+       ``gce_engine_views.sdc`` (mode ``func`` without the port driving
+       cell, from which the models were written)
+     - Both modes
 
-The SRAM macros have only a typical Liberty view, derated by 10% in the block's
-constraints. Every figure that rests on them is an estimate.
+``make check-views`` reads the views back as the chip would. It checks that
+the abstract has the die size, every port on its edge and layer, nothing
+above M7 and an M7 supply shape on every feed point, that each timing model
+gives the routed design's port figures within 2 ps, that the netlist links
+with the kit's cells and SRAMs and has exactly the ports of the interface,
+and that the GDS has no shape above M7. It passed on run route9 at the slow
+and fast corners. The typical model is not checked.
 
-Clocks and modes
-================
+The reduced stack is made at build time by ``scripts/reduce_stack.tcl``
+(``make stack``), which takes the kit's technology LEF and removes M8, M9,
+V7, V8, V9 and the pad layer, with every via, via rule and statement that
+names them, and the commands that name them in the kit's track and wire
+resistance scripts. It removes only, so the kit's rule decks still apply,
+and it fails on a source that names none of the layers.
+``scripts/check_gds_layers.py`` reads the GDS layer numbers of every layer
+above M7 from the kit and fails on any shape on them (``make
+check-gds-layers`` for the flow's GDS, ``make check-view-gds`` for the
+hand-off copy). It was seen to fail on a GDS with one strap added on M8.
 
-Drive ``clk`` with the core clock (0.9375 ns) and ``scan_clk`` with the test
-clock (5.0 ns). They are asynchronous and never timed together. The block
-selects ``scan_clk`` when ``test_mode`` is 1. In mode ``func`` hold
-``test_mode`` and ``scan_en`` at 0. In mode ``shift`` hold both at 1. Capture
-is not a timed mode. The clock tree starts at the block's own clock mux, next
-to the south pins, so the chip sees only the pin capacitance of ``clk`` and
-``scan_clk``.
+Caveats
+=======
 
-Both AXI4-Stream interfaces run on ``clk``, so the ring stop and the memory
-fabric need no crossing. Their budgets count from the mean clock arrival at
-the block's port registers:
+The SRAMs have one typical Liberty view (218 ps clock to output, 50 ps setup
+and hold), which every corner uses. The constraints derate their arcs and
+checks by 10% either way. Every figure that rests on that view is an
+estimate, in particular the block's internal timing through the SRAMs, the
+power and the drop. The port figures above do not pass through an SRAM.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Outside the block
-     - Inside the block
-   * - ``s_axis_*``
-     - 610 ps
-     - 297.5 ps after 30 ps of uncertainty
-   * - ``m_axis_*``
-     - 420 ps
-     - 487.5 ps after 30 ps of uncertainty
-
-Every ingress input goes straight into a register, and every output comes
-straight from one. The one exception is ``m_axis_tready``, which drives the
-hold enable of the egress output registers through a buffer tree.
-
-Reset
-=====
-
-``rst_n`` may be asserted and released at any time. The block synchronizes
-both edges, clears ``s_axis_tready`` and ``m_axis_tvalid`` on a clock edge one
-cycle before the rest of its control logic enters reset, and so never drops a
-handshake output between clock edges. Hold ``rst_n`` low for at least four
-rising edges of ``clk``, with ``clk`` running. The SRAM contents survive a
-reset and are not trusted after it, so the host sends a new configuration.
-After a scan test, reset the block before functional use.
-
-Scan
-====
-
-The 13,329 functional flip-flops are stitched into 16 chains of 833 or 834
-flops, from ``scan_in[i]`` to ``scan_out[i]``. No chain inverts. ``scan_en``
-also opens every clock gate. ``scan_out`` is unspecified in mode ``func``.
-
-Power
-=====
-
-The grid uses M1 to M7 only. The chip feeds VDD and VSS at points on M7 on a
-40 um pitch: VDD at (10 + 40i, 10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um
-from the block's lower-left corner. Every such point lies on an M7 strap of its
-net. The specification allows 3% of static drop for each rail. At the chip,
-the drop of the chip's own grid adds to the block's, so the chip must budget
-its share from what is left.
+The timing ECO repairs hold inside the block to 8 ps beyond the
+specification's uncertainty, because flat timing across the block read hold
+inside it 4 to 6 ps worse than the block's own timing. Sign-off of route9
+gave +10.2 ps of hold (fast corner, both modes) and +23.0 ps of setup (mode
+``func``, slow corner).
 
 Host rules
 ==========

@@ -72,7 +72,8 @@ Units and data flow
      - 4,000
 
 The cell column is the estimate before synthesis. The clock tree and hold
-buffers come on top of its 47,000 cells.
+buffers come on top of its 47,000 cells. Cell count and threshold voltage
+gives the counts as built.
 
 Configuration beats fill the offset, session and round-key registers in the
 ingress and the seed macro in the expander. Correction columns go to the
@@ -169,10 +170,11 @@ An instruction issues in cycle c when all of the following hold:
 **XOR and bypass.** An XOR reads both banks at issue, XORs in the next cycle
 and writes its result bank at the end of that cycle. The result also stays in
 a bypass register. An operand of the instruction issued in the next cycle
-that matches that result is taken from the bypass, with no bank read and no conflict check for
-it, so a dependent XOR issues in the next cycle. The address compare happens
-at issue, the select and XOR in the cycle after. XOR results never set the
-scoreboard, because from the following cycle on the value is in its bank.
+that matches that result is taken from the bypass, with no bank read and no
+conflict check for it, so a dependent XOR issues in the next cycle. The
+address compare happens at issue, the select and XOR in the cycle after. XOR
+results never set the scoreboard, because from the following cycle on the
+value is in its bank.
 
 **Scoreboard.** An AND, a garbler INPUT and an evaluator INPUT write their
 result later than the cycle after issue. Each marks its result wire pending
@@ -217,14 +219,14 @@ own column block overwrites later, so nothing is lost. Labels
 travel in OT-index order, two to a 256-bit word, to the reorder buffer over a
 path that crosses the hash and carries two register stages.
 
-The reorder buffer holds 256 labels in 128 words. A label sits in slot
-j mod 256. Because words are filled in index order, a filled word inside the
-window always holds the queried index, so a fill pointer, a filled bit per
-word and a consumed bit per label replace a tag. The expander writes a word only when both labels that it
-replaces have been consumed, which is why the window is counted in words. An
-evaluator INPUT asks for its index, waits while the label is absent, then
-takes it and writes it to its result bank two cycles later. A configuration
-clears the valid bits and the state of the expander.
+The reorder buffer holds 256 labels in 128 words. A label sits in slot j mod
+256. Because words are filled in index order, a filled word inside the window
+always holds the queried index, so a fill pointer, a filled bit per word and a
+consumed bit per label replace a tag. The expander writes a word only when
+both labels that it replaces have been consumed, which is why the window is
+counted in words. An evaluator INPUT asks for its index, waits while the label
+is absent, then takes it and writes it to its result bank two cycles later. A
+configuration clears the valid bits and the state of the expander.
 
 Ingress and egress
 ==================
@@ -324,20 +326,51 @@ Clocks and modes
      - 1
      - 1
 
-Both clocks enter ``gce_clock_mux`` beside the south pins, selected by
-``test_mode``. Every register, clock gate and macro hangs below the mux, so
-each mode has one clock and there is no functional crossing. The two clocks
-are asynchronous and are never timed together. Capture is not a timed mode.
+Both clocks enter ``gce_clock_mux``, selected by ``test_mode``. Every
+register, clock gate and macro hangs below the mux, so each mode has one
+clock and there is no functional crossing. The two clocks are asynchronous
+and are never timed together. Capture is not a timed mode. Placement puts
+the mux near the middle of the block, at (112.2, 74.5) um in run route9.
+``clk`` reaches it through a clock buffer beside its south pin, and
+``scan_clk`` runs to it unbuffered.
 
 Clock gates (``gce_clock_gate``, an ICG with a test enable) cover every
 register bank that idles: round keys, offset and session number, FIFO
 entries, staging buffers, the hash loop and the egress buffer. ``scan_en`` is
 the test enable of every gate, so all gates are open during shift.
 
-The design has full scan. The flops are stitched in the layout into 16
-balanced chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. The RTL carries
-the scan ports unused, with the outputs tied low. ``scan_en`` gets its own
-buffer tree.
+Scan
+----
+
+The design has full scan. After the floorplan every flop is replaced by the
+kit's scan flop of the same drive and threshold (SDFH), whose scan enable is
+``scan_en``. The RTL carries the scan ports unused, with the outputs tied
+low, and the 13,329 flops are stitched in the layout into 16 chains from
+``scan_in[15:0]`` to ``scan_out[15:0]``.
+
+The chains are stitched twice. After global placement they are stitched by
+location, so that the placed database can be checked and proven equal to
+the synthesized netlist. Before hold repair the clock tree step takes them
+apart and stitches them again along the built tree. The flops behind each
+clock gate, and those on each leaf net, are taken together in a
+nearest-neighbour walk shortened by 2-opt, and the order is cut into chains
+of equal length. A link between two flops behind one gate shares their clock
+path down to that gate and needs no hold delay, while a link between gates
+carries the derates of the whole uncommon path (up to 31 ps of skew at the
+fast corner). In run route9, 11,712 of the 13,313 links stay within a leaf
+net, 1,515 join leaf nets behind one gate and 86 join different gates. The
+layout then holds 1,024 hold cells, against 7,039 with chains by location
+(route6, run record *r09: scan-input hold*).
+
+Chain 0 holds 834 flops and chains 1 to 15 hold 833. The scan flop has only
+an inverted output, so every stage inverts. The last flop's output also
+feeds logic, so each ``scan_out[i]`` gets a driver of its own beside that
+flop, an inverter after a chain of odd length and a buffer after chain 0.
+Each ``scan_out[i]`` then gives back ``scan_in[i]`` without inversion after
+the chain's length of shifts. The two stages of the reset synchronizer stay
+next to each other in their chain. ``scan_en`` has its own buffer tree (769
+buffers in 16 levels in route9), which is repaired for slew although both
+modes hold ``scan_en`` constant.
 
 Reset
 =====
@@ -358,9 +391,8 @@ discarded with everything else. The minimum reset length in *Neversink-GCE
 engine interface* (Reset) allows the first edge to be lost to metastability
 in the synchronizer and still holds ``port_reset`` and ``core_reset`` for at
 least three cycles each. One asserted edge of ``core_reset`` is enough to
-clear a control register. SRAM
-contents survive a reset and are not trusted after it. The engine comes out
-of reset unconfigured.
+clear a control register. SRAM contents survive a reset and are not trusted
+after it. The engine comes out of reset unconfigured.
 
 Floorplan
 =========
@@ -368,54 +400,108 @@ Floorplan
 Sizes
 -----
 
-The macros cover 11,731 um2, and the standard cells are estimated at
-8,000 um2 (about 50,000 cells at 0.16 um2 on average). A starting
-utilization of 52%, counting cells and macros over the core, needs
-19,731 / 0.52 = 37,944 um2. A 1.4:1 rectangle, wider than tall, then gives a
-core of about 230 by 165 um. The die adds 5 um on each side for pin access
-and measures 240 by 175 um.
+The outline was set from the first synthesis and frozen with the RTL. The
+macros cover 11,731 um2. Synthesis gave 6,690 um2 of standard cells, the
+swap of 13,053 flops for scan flops adds 0.073 um2 each, and taps and end
+caps add 153 um2, so the cells take 7,795 um2. A starting utilization of
+52%, counting cells and macros over the core, needs
+(11,731 + 7,795) / 0.52 = 37,550 um2, which is 229.3 by 163.8 um at 1.4:1,
+wider than tall.
+
+On the kit's grids the core is 2,118 sites of 0.108 um by 605 rows of
+0.27 um, 228.744 by 163.35 um (37,365 um2, 1.40:1). The die adds 2.052 um
+(19 sites) on the east and west and 2.16 um (8 rows) on the north and south
+for the pins, and measures 232.848 by 167.67 um (39,042 um2). The frozen
+netlist, 39,882 cells with 13,329 flops, fills 49.7% of the core before the
+scan swap and taps, and about 52.8% after them.
+
+The chip feeds VDD at (10 + 40i, 10 + 40j) um and VSS at
+(30 + 40i, 30 + 40j) um from the die's lower-left corner. Inside this die
+that gives 24 points of each net, VDD at x = 10 to 210 um and y = 10 to
+130 um, VSS at x = 30 to 230 um and y = 30 to 150 um. Sign-off takes them as
+the supply sources.
 
 Macro placement
 ---------------
 
 Data flows from west to east, and the macros are placed along that flow.
+The macro placement script finds each macro by its master and instance path
+and places it relative to the core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 30 30
+   :widths: 20 14 22 44
 
    * - Macros
      - Orientation
-     - Place
-     - Pins face
+     - Lower-left corner (um)
+     - Place and pins
    * - Seeds
-     - R180
-     - North-west corner
-     - East, address and control at the bottom, toward the expander logic
-   * - Tile buffers
-     - MY in the west column, R0 in the east column
-     - 2 x 2 block in the south-west corner
-     - Each other across a channel that opens north to the expander logic
+     - MY
+     - (2.052, 116.64)
+     - North-west corner, pins east toward the expander logic
+   * - Tile buffers 0 to 3
+     - MY
+     - (18.036, 30.24), (18.036, 54.0), (54.756, 30.24), (54.756, 54.0)
+     - 2 x 2 block, all pins east. The west column's pins face the channel
+       that the east column leaves open.
    * - Label banks 0 to 3
      - R180, MX, R180, MX
-     - Along the north edge east of the hash, 84 um deep
-     - Each pair across its own channel, address and control at the bottom
-       next to the sequencer band
-   * - Reorder buffer
+     - (98.82, 81.0), (135.54, 81.0), (153.306, 81.0), (190.026, 81.0)
+     - Along the north edge in two pairs, each pair's pin edges across its
+       own channel, address and control pins at the bottom next to the
+       sequencer band
+   * - Reorder buffer 0 and 1
      - R0
-     - Along the south edge below the banks, 46.8 um deep
-     - West, address and control at the top, toward the sequencer
+     - (120.204, 2.16), (173.502, 2.16)
+     - Along the south edge below the banks, pins west with address and
+       control at the top, toward the sequencer
 
-The ingress register sits along the west pins between the two corner blocks,
-and the expander logic fills the space between the west macros and the hash.
-The hash, the largest logic block, takes the centre. The sequencer fills the
-band between the banks and the reorder buffer, which is 165 - 84 - 46.8 =
-34.2 um high. The egress buffer runs along the east pins.
+The corners are those of run route9, in die coordinates. Each macro lies on
+the row and site grid and is moved by whole rows until its M4 pins lie on M4
+tracks.
 
-Macros keep orientations R0, MY, MX or R180, lie on the placement grid and
-abut the core edge where they can. Halos and channel widths are sized from
-the first global route, and soft blockages keep logic out of the pin channels
-that routing needs.
+The spacings follow from the pins and the taps. Each macro keeps a 2 um halo,
+where the rows stop, and a piece of row under 14 um beside a macro is cut away
+because it would get no tap. Macros that would abut keep 1 um apart instead,
+because their M4 obstructions reach their edges and abutting banks broke M4
+spacing. Every pin edge faces a channel 20 um wide, which leaves 16 um of rows
+for the pin logic and its hold buffers. The east macros keep 24 um back from
+the core edge as the egress band.
+
+The ingress register sits along the west pins below the seeds macro.
+Placement puts the hash, the largest logic block, between the seeds macro
+and the first bank, and the expander logic south of it around the tile
+block. The sequencer fills the band between the banks and the reorder
+buffer, 81.0 - 48.96 = 32.04 um high, and the egress register runs along the
+east pins.
+
+The tile buffers draw the most current per area, 5.0 mW each in 361 um2 with
+their macro power, against a mean of 1.8 mW per 1,000 um2 (sign-off power of
+run route9). In the south-west corner of the core, where route6 had them, only
+the VSS feed at (30, 30) um lay near them, and its fed M7 strap alone took 34
+of the 46 mV that tile 0 dropped on VSS (run record *r07: where the static
+drop of route6 lies*). The block therefore stands 16 um east and 28 um north
+of the core's corner. Each column then has a fed VSS strap over it (x = 30 and
+70 um) with VSS feed points at its ends (y = 30 and 70 um), the VDD feed row
+at y = 50 um crosses the lower tiles, and the fed VDD straps run 8.0 and 4.8
+um west of the columns (x = 10 and 50 um). Of the places that the drop
+evaluator (``make drop-try``) tried, this one gave the lowest drop (run record
+*r08: one grid mesh and the tile block moved*).
+
+Soft blockages keep global placement out of the pin channels that routing
+needs, and placement repair may still use them:
+
+- the channel between the tile columns, over the block's height
+- each bank pair's channel, over the height of the banks
+- 10 um below the mouth of each bank channel, reaching 10 um past each side,
+  where the first global route overflowed at 106% (run record *r04: routing
+  and the first sign-off*)
+
+No blockage lies between the two reorder macros. With the west macro's logic
+kept out of that channel, the nets to the east macro crossed the west one on
+M6, and global routing ended with 20 overflowing edges instead of 15 (run
+record *r08*).
 
 Pins
 ----
@@ -425,62 +511,246 @@ Pins
 
    * - Edge
      - Pins
-     - Layers
+     - Layer
+     - Span in run route9
    * - West
-     - ``s_axis_*`` (261 pins), in the middle of the edge between the corner
-       macros
-     - M4, M6
+     - ``s_axis_*`` (261), ``s_axis_tdata[127:0]`` below the control pins and
+       ``s_axis_tdata[255:128]`` above them
+     - M4
+     - y = 2.2 to 114.6 um, 0.431 um apart, up to the seeds macro
    * - East
-     - ``m_axis_*`` (261 pins)
-     - M4, M6
+     - ``m_axis_*`` (261), in the same order
+     - M4
+     - y = 2.2 to 165.5 um, 0.626 um apart
    * - South
-     - ``clk``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out`` (37 pins), near the clock mux
+     - ``scan_in``, ``scan_en``, ``rst_n``, ``clk``, ``scan_clk``,
+       ``test_mode``, ``scan_out`` (37)
      - M5
+     - x = 41.6 to 78.6 um, 1 um apart, centred west of the reorder buffer
+
+Every pin lies on a track of its layer, counted from the die's lower-left
+corner.
 
 Power grid
 ----------
 
 The product drops M8, M9, V7 and V8. A script run at build time derives the
-technology LEF from the installed kit by removing those layers and every via
-and via rule that names them, and nothing else, so the stock rule decks still
-apply. A check on the final GDS fails on any shape in a removed layer.
-Signals and the grid share M1 to M7.
+technology LEF from the installed kit by removing those layers, V9 and the
+pad layer (which join nothing once M9 is gone), and every via and via rule
+that names them, and nothing else, so the stock rule decks still apply. A
+check on the final GDS fails on any shape in a removed layer. Signals and the
+grid share M1 to M7.
 
-Rails run on M1 and M2, and straps on M5, M6 and M7. The M5 straps cross the
-macros to pick up their M4 supply pins. The chip feeds VDD at
-(10 + 40i, 10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um, measured from the
-lower-left corner of the die, at every such point inside the die. That gives
-30 VDD and 24 VSS points, and sign-off takes them as the supply sources. M7
-straps of both nets run north-south with one strap per net every 8 um (VDD at
-x = 2 + 8k um, VSS at x = 6 + 8k um), which passes a strap through every feed
-point. M6 is denser over the macros, and the tile buffers sit under the feed
-columns of both nets at x = 10 um and x = 30 um.
+The grid is one mesh over cells and SRAMs alike.
 
-From M2 up the grid takes at most 30% of the tracks on each layer. On M7 that
-leaves each strap, with its spacing, at most 1.2 um of every 8 um, and it
-keeps room on M6 and M7 for the 128-bit buses around the banks. Static drop
-must stay within 3% on each rail, with the macro power of the memory table.
-The drop is first estimated at the first placement.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 20 17 17
+
+   * - Layer
+     - Shape, each net
+     - Share of tracks, straps alone
+     - Share in route9, final layout
+     - Share in route9, flow's report
+   * - M1, M2
+     - Followpin rails, 0.018 um
+     -
+     - M2 8.5%
+     - M2 8.2%
+   * - M5
+     - 0.216 um every 2.7 um, VDD and VSS 1.35 um apart
+     - 2 x 0.384 / 2.7 = 28.4%
+     - 28.3%
+     - 20.3%
+   * - M6
+     - 0.288 um every 4.0 um, VDD and VSS 2.0 um apart
+     - 2 x 0.464 / 4.0 = 23.2%
+     - 22.3%
+     - 18.3%
+   * - M7
+     - 0.544 um every 8 um, VDD and VSS 4 um apart
+     - 2 x 0.720 / 8 = 18.0%
+     - 18.4%
+     - 15.3%
+
+M5 and M6 take the widths of the kit's wide power via rules, so the V4, V5
+and V6 arrays are the kit's own. Cuts join M1 to M2, M2 to M5, M5 to M6 and
+M6 to M7. The V6 arrays are placed at a cut pitch of 0.078 um, because the
+grid generator's own arrays stand 34 nm apart, under the 45 nm that the
+rules ask. The SRAMs' obstructions stop at M4, so M5 to M7 run on over them.
+Each SRAM's M4 supply stripes join the M5 straps where they cross, by V4
+alone, through a macro grid with a zero halo that leaves the mesh whole up
+to the macro's edge. The M6 bridges and separate macro grids of route6 are
+gone.
+
+The M7 straps of each net pass through every feed point. VDD straps stand at
+x = 2 + 8k um and VSS straps at x = 6 + 8k um, because 40 um is five pitches
+of 8 um and the 20 um between the nets' lattices is five half pitches. Every
+fifth strap of a net is fed, and the other four reach it through M5 and M6.
+The M7 straps are the block's supply pins, 28 for VDD and 29 for VSS.
+
+**Track limit.** A shape wider than the least width needs 0.072 um of
+spacing on M5 to M7, so a strap of width w closes every track on which a
+wire of least width (0.024 um on M5, 0.032 um on M6 and M7) would come
+closer than that, a span of w plus the least width plus 0.144 um. Two nets
+to a pitch give the shares of straps alone in the table. The check that
+``make signoff`` runs on the final layout (``scripts/check_grid_tracks.tcl``)
+measures the same rule over the core, with the via landing pads counted. The
+flow's grid report at the floorplan (``grid: Mx takes y% of n tracks``) uses
+the least spacing and reads lower.
+
+At these widths the 30% limit of the specification sets the least pitch,
+2.56 um on M5, 3.09 um on M6 and 4.8 um on M7. M5 at 2.7 um stands just
+above it, and the next width that the layer allows (0.312 um) would take
+35.6%. M6 runs every 4.0 um. A pitch of 3.0 um would take 30.9%, and the
+wider pitch leaves M6 room for the 128-bit buses between the banks, the hash
+and the reorder buffer. M5 every 2.7 um rather than 5.4 um took VDD from
+2.41% to 2.06%, M6 every 3.5 um rather than 3.0 um cost 0.14% of VDD on the
+placed design, and with M6 every 4.0 um the drop evaluator read 2.32% of VDD
+on the layout of route8 (run record *r08*). M7 follows the feed lattice at
+8 um. A 1.0 um M7 did nothing for the tiles in the corner (*r08*), so M7
+keeps 0.544 um and more than 80% of its tracks for signals.
+
+**Drop.** The specification allows 3% a rail, 21 mV of the 0.7 V that
+sign-off takes as the supply. At the workload the block draws 70.3 mW,
+44.3 mW from the testbench's activity and 26 mW of macro power from the
+memory table (sign-off, run route9), so each rail carries 100.4 mA, and each
+of its 24 feed points 4.2 mA on average, one feed point to every 1,627 um2.
+With sign-off's sheet resistances (M5 0.463, M6 0.38 and M7 0.401 ohm a
+square) one net's mesh is 5.28 ohm a square east to west on M6 and 2.92 ohm
+a square north to south on M5 and M7 together, 3.93 ohm a square on average.
+A feed point of 0.544 um that serves a 1,627 um2 cell under an even load
+then drops about (3.93 / 2 pi) x (ln(22.8 / 0.31) - 0.5) = 2.4 ohm times its
+current to the edge of its cell, 9.9 mV (1.4%) at the mean current. The
+largest feed currents, 6.4 mA on VDD at (50, 50) um and 7.9 mA on VSS at
+(30, 70) um, lie beside the tile buffers, and there the same estimate gives
+15 and 19 mV. The tile buffers draw about eight times the mean power per
+area, which is why they stand on the feed points.
+
+Sign-off measured 2.34% (16.3 mV) on VDD at tile buffer 1 and 1.93%
+(13.5 mV) on VSS at tile buffer 2 in run route9, against 2.66% and 6.57% in
+route6. The figures rest on the SRAMs' typical power and the macro power of
+the memory table, and are estimates. The chip's share of the 3% is in
+*Integration notes* (Power).
 
 Clock tree
 ----------
 
-The tree starts at the clock mux output beside the south pins, and clock
-wires are estimated on M5. Gated branches are balanced against free ones. The
-macros' 55 ps derated hold time is met by planning their clock arrival a few
-tens of picoseconds ahead of the registers that drive them, not by chains of
-hold buffers. The first tree reports the number of hold buffers and the skew
-at the macro clock pins.
+The tree starts at the clock mux output and is built with LVT buffers
+(BUFx4, BUFx8 and BUFx12) under a 25 ps skew bound, with clock wires
+estimated on M5. It is traced through the mux, so that gated branches are
+balanced against free ones, and the clock gates are not copied.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the builder would give them a tree of their own, clocked well ahead
+of their drivers. Afterwards each SRAM hangs on the register tree through
+its own BUFx4 beside its clock pin, fed from the tree net within 120 um whose
+arrival comes nearest ``SRAM_CLOCK_ADVANCE`` (40 ps) ahead of the mean
+arrival at the registers that drive the SRAM, at the slow corner.
+
+The advance serves the SRAMs' hold time. Their 50 ps hold, 55 ps derated,
+and the 8 ps hold uncertainty ask for 63 ps between the SRAM's clock edge
+and the first change at its inputs. A scan flop beside the SRAM gives 30 to
+40 ps of clock to output at the fast corner, so with the clocks in step
+each of the 1,636 macro inputs would need up to 33 ps of hold delay. The
+advance takes that from the clock instead. It costs every path into an SRAM
+the same time, and gives it to every path out of one (see Timing budgets).
+Tree delays at the fast corner are about 0.56 times those at the slow, so
+40 ps at the slow corner comes to about 22 ps at the fast, and hold repair
+covers the rest on the few inputs whose driver sits close.
+
+.. list-table:: Clock tree of run route9, extracted parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Insertion delay to the registers, mean (range)
+     - 398.6 ps (385.7 to 416.0)
+     - 224.1 ps (215.1 to 234.3)
+   * - Skew between register clock pins
+     - 30.3 ps
+     - 19.2 ps
+   * - SRAM clock ahead of its driving registers' mean
+     - 30.4 to 49.8 ps
+     - 20.9 to 26.9 ps
+   * - Largest slew at a clock pin
+     - 65.2 ps
+     - 32.2 ps
+
+The figures come from ``make clock-report`` on the final database.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clock nets on M4 to M7. Global routing keeps a
+quarter of the tracks of M2 to M4 back for the detailed router, which needs
+spare tracks there to reach the cells' pins, and 0.15 of M5 to M7, which
+carry long wires with few vias. With a quarter kept back on every layer,
+global routing left M6 edges over capacity in the sequencer band, the only
+row of cells that joins the west half of the die to the east half, and the
+detailed router filled them with no violation. Keeping only 0.10 of M5 to M7
+hid the demand rather than meeting it. In run route9 global routing ended
+with one edge over its adjusted capacity, at (153.9, 70.7) um in the middle
+of the band, where an M5, an M6 and an M7 VDD strap meet with their vias,
+and detailed routing ended with no violation (run record *r08*).
 
 Timing budgets
 ==============
 
 Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold also at
 FF. Setup uncertainty is 30 ps and hold uncertainty 8 ps, so a register to
-register path has 907.5 ps. The port delays are 610 ps (65% of the period)
-at the ingress, where the ring stop registers nothing, and 420 ps (45%) at
-the egress.
+register path has 907.5 ps.
+
+Port budgets
+------------
+
+The constraints give each port a delay outside the block, counted from the
+mean clock arrival at the block's registers. The block has the rest of the
+period, less the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 14 14 28
+
+   * - Ports
+     - Mode
+     - Outside, max
+     - Outside, min
+     - Inside the block
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser`` in, ``s_axis_tready`` out
+     - ``func``
+     - 610 ps (65%)
+     - 0
+     - 937.5 - 610 - 30 = 297.5 ps
+   * - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tuser`` out
+     - ``func``
+     - 420 ps (45%)
+     - 0
+     - 937.5 - 420 - 30 = 487.5 ps
+   * - ``scan_in``, ``scan_out`` and every functional port
+     - ``shift``
+     - 1,000 ps (20%)
+     - 0
+     - 5,000 - 1,000 - 30 = 3,970 ps
+   * - ``rst_n``
+     - both
+     - 0
+     - 0
+     - One period to the synchronizer, no hold check
+
+The ingress ring stop registers nothing, which is why its side takes 65%.
+In mode ``func`` the scan inputs are held low and the scan outputs carry
+nothing that the system reads, and ``test_mode`` and ``scan_en`` are
+constant in both modes.
+
+Internal paths
+--------------
+
+The SRAMs' clock advance moves 40 ps at the slow corner from every path into
+an SRAM to every path out of one.
 
 .. list-table::
    :header-rows: 1
@@ -491,14 +761,13 @@ the egress.
      - Derivation
    * - Ingress inputs, pin to first register
      - 297.5 ps
-     - 937.5 - 610 - 30, about 220 ps of wire after the port buffer and setup
+     - About 220 ps of wire after the port buffer and setup
    * - ``s_axis_tready``, register to pin
      - 297.5 ps
-     - Same arithmetic, about 200 ps of wire after clock to output and the
-       port buffer
+     - About 200 ps of wire after clock to output and the port buffer
    * - Egress outputs, register to pin
      - 487.5 ps
-     - 937.5 - 420 - 30
+     - The port table above
    * - ``m_axis_tready`` to the output register enables
      - 487.5 ps
      - The buffer tree to about 260 enables takes about 300 ps at SS
@@ -506,33 +775,39 @@ the egress.
      - 907.5 ps
      - About 12 XOR levels and the loop mux, under the 5% derate
    * - XOR forward, bank read to result bank
-     - 612.5 ps
-     - 907.5 less 240 ps derated macro clock to output and 55 ps derated
-       setup, for the bypass select, the XOR and the wire. The read data
-       pins lie up to 84 um from the sequencer band.
+     - 652.5 ps
+     - 907.5 + 40 less 240 ps derated macro clock to output and 55 ps
+       derated setup, for the bypass select, the XOR and the wire. The read
+       data pins lie up to 84 um from the sequencer band.
    * - Issue, instruction register to bank address
-     - 852.5 ps
-     - 907.5 less 55 ps derated macro setup, for clock to output, scoreboard,
-       conflict and stall logic
+     - 812.5 ps
+     - 907.5 - 40 less 55 ps derated macro setup, for clock to output,
+       scoreboard, conflict and stall logic
 
 Two of these paths are fixed by the architecture. The XOR forward path
 (address compare, select and XOR) must fit in one cycle, and the four-cycle
 pass of two rounds leaves the S-box logic and loop mux close to the period.
-The issue path is the likeliest control path to need more room. If it misses
-at first placement, a pre-decode stage goes in front of issue, which adds a
-cycle of instruction latency and leaves the issue rate unchanged.
+The issue path is the likeliest control path to need more room. If it misses,
+a pre-decode stage goes in front of issue, which adds a cycle of instruction
+latency and leaves the issue rate unchanged. It has not been needed.
 
 Cell count and threshold voltage
 ================================
 
 SLVT cells may make up at most 32% of the cells, and LVT cells are
 unrestricted. The SLVT share goes first to the hash loop, the XOR forward
-path and the issue path.
+path and the issue path. Run route9 uses 2,039 SLVT cells, 4.41% of its
+46,233 logic cells.
 
-The cells are counted at first synthesis and at first placement for both
-values of ``ROUND_UNITS``. It is set to the value whose placed count, with
-clock tree and hold buffers, comes nearest 50,000. The plan is 2, and 1 is
-accepted.
+The cells were counted at first synthesis and first placement for both
+values of ``ROUND_UNITS``, which was to be set to the value whose placed
+count, with clock tree and hold buffers, came nearest 50,000. Two round units
+gave 39,214 synthesized cells and one gave 34,860 (run record *r01: trial
+synthesis and round units*), so ``ROUND_UNITS`` is 2, as planned. The frozen
+RTL synthesizes to 39,882 cells. With the chains restitched along the clock
+tree the hold cells fell from 7,039 to 1,024, and run route9 places 46,233
+cells, below the 50,000 of the specification's scope. No logic is added to
+make up the count.
 
 Performance targets
 ===================

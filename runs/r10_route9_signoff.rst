@@ -20,7 +20,7 @@ The excerpt of its report is in ``r10_signoff_excerpt.txt``::
   SIGNOFF PASS gce_engine: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, record
 
-The faults check planted the nine faults that need no layout. The twelve
+The faults check planted the nine faults that need no layout. The eleven
 marked for a release run only with ``--release``.
 
 .. list-table:: route6 (r05) against route9

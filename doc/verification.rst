@@ -238,7 +238,7 @@ Each of these was seen failing once on a bad input made for the purpose.
        distinct pattern through each chain in a four-state simulation and
        compares the output at the traced length and polarity.
      - A cut chain, two chains with swapped tails, one flop with its scan
-       enable tied low. On the final netlist of run route6 all 16 chains of
+       enable tied low. On the final netlist of run route9 all 16 chains of
        833 to 834 flops shift correctly.
    * - ``make reset-sim``
      - A four-state simulation of the RTL from an unknown state, with the
@@ -262,6 +262,21 @@ Each of these was seen failing once on a bad input made for the purpose.
    * - ``make check-feed-points``
      - The committed supply sources match the placed die.
      - A die that differs from the committed file.
+   * - ``make check-views``
+     - The hand-off views read back: the LEF abstract (die, port sides and
+       layers, nothing above M7, supply pins on every feed point), the
+       Liberty model at each corner against the routed design on one path of
+       each port group (within 2 ps), the netlist linked with its ports, and
+       the layer check on the released GDS.
+     - A LEF with a moved pin, an M8 shape or a moved strap, a Liberty model
+       without an arc, a netlist with a renamed port or an unknown cell, and
+       a GDS with an M8 shape (``tests/faults/damage_view.py``).
+   * - ``make clock-report``
+     - Skew and insertion delay at the registers and SRAM clock pins, the
+       SRAM clock advance, clock pin slew and the hold cell count, a corner
+       at a time.
+     - Constraints with ``test_mode`` at 1, which leave the register clock
+       pins without a clock.
    * - ``make check-place``
      - Constraints that match nothing, unconstrained endpoints, illegal
        macros and unconnected supplies after global placement.

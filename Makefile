@@ -22,7 +22,7 @@ SDC_FUNC := constraints/gce_engine_func.sdc
 SDC_SHIFT := constraints/gce_engine_shift.sdc
 
 # Kit and reduced stack
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR := $(KIT)/asap7
 TECH_LEF := $(KIT)/asap7_tech_m7.lef

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 r08: one grid mesh and the tile block moved
-==========================================
+===========================================
 
 Run r07 found the route6 drop in two places. At the tile buffers the VSS
 current of the south-west corner ran out of one fed M7 strap, at (30, 30)

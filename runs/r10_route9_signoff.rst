@@ -1,6 +1,6 @@
-=================================
+==================================
 r10: sign-off of the route9 layout
-=================================
+==================================
 
 Run route9 is the layout that commit 7d8c0ab builds: one power mesh over
 cells and SRAMs with M6 every 4.0 um (run r08), the tile block 16 um east

@@ -126,3 +126,13 @@ of each run is in the file that the first column names.
      - 0
      - 39,882 synthesized, 46,233 placed
      - 8,332.9
+   * - `r11 <r11_release.rst>`_
+     - 4509243 (release 1.0)
+     - clean make signoff and release run, SIGNOFF PASS
+     - +23.0 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 1 edge, within the real tracks
+     - 0
+     - 39,882 synthesized, 46,233 placed
+     - 8,332.9

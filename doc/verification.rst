@@ -145,6 +145,53 @@ Each of these checks was seen failing once on a bad input.
        and label targets set to 26 and 4. With ``ROUND_UNITS`` = 1 the run
        passes at 40, 45, 1 and 10 cycles.
 
+Extra benches
+=============
+
+Two more benches run beside the engine bench in the coverage and mutant
+checks. They never run on the netlists, and at a release sign-off judges
+coverage and mutants by the engine bench alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Bench
+     - What it checks
+     - Seen failing on
+   * - ``gce_engine_tb`` with ``tb/gce_clock_gate_check.sv``
+     - Four runs of the engine bench (workload, xor_chain, window and
+       reset_random), with a checker bound to every
+       clock gate. Each rising edge of the gated clock must come with a
+       rising edge of its clock, so the clock must be high when the gated
+       clock rises. One bind places the checker in every ``gce_clock_gate``
+       and compares ``clk_out`` with ``clk_in``. A second bind places it in
+       every ``ICGx1_ASAP7_75t_R`` cell and compares ``GCLK`` with the clock
+       root (``scan_clk`` when ``test_mode`` is 1, else ``clk``), because the
+       mutant runs read a flattened engine in which only the cells remain.
+     - A copy of the RTL in which the ICG cell of the reorder buffer's state
+       gate takes the inverted ``clk_in``. Every run stops within 4 ns
+       with ``gated clock rose while its clock was low`` in
+       ``u_reorder.u_state_gate`` (runs mut_m9 and mut_m9_cover). Mutant 9
+       trips the cell check in the same gate.
+   * - ``gce_counter_tb`` (``tb/gce_counter_tb.sv``)
+     - ``gce_counter`` at a width of 16 bits in 4-bit chunks, against a
+       plain reference count in every cycle. It runs 20,000 cycles of random
+       increments and rare clears, then clears, idles and counts across each
+       chunk edge while the full flags are set, and then counts through the
+       whole range twice. The run fails unless every chunk received at least
+       two carries.
+     - A copy of ``gce_counter`` whose second full flag is stuck at 0. The
+       run fails in cycle 352 with count 0000 against 0100 (run
+       mut_m14_cover).
+
+The clock gate check must stay out of the engine bench, because sign-off
+fails a bench that runs on the netlists when it binds into a module of the
+design (item ``bench/inside`` of the design check). Verilator accepts a bind
+whose module has no instance, as in a flattened netlist, and binds nothing.
+The extra bench names the engine bench's files again, so if you change them,
+change its list in ``signoff/gce_engine.toml`` to match.
+
 Figures
 =======
 
@@ -177,48 +224,58 @@ checks on commit c72b25d, with ``ROUND_UNITS`` = 2.
 Coverage and mutants
 ====================
 
-With the ``garbler_count`` session in the garbler run, the twelve runs reach
-99.8% of the RTL's lines (836 of 838) and 99.7% of its branches (339 of
-340), the same as before it. The benches catch 93.3% of the drawn mutants
-(28 of 30) and 100% of the control mutants (20 of 20, one more proved
-equivalent), up from 95%. These figures come from ``signoff run
-signoff/gce_engine.toml --only coverage`` and ``--only mutants``, each with
-its own ``--out`` folder. The garbler run now catches mutant 95, bit 9 of
-the next value of the garbler input counter's low chunk stuck at 0, at
-garbler input 512. That mutant was listed as a clear value stuck at the
-value it already has, but the stuck bit is the register's input after the
-clear multiplexer, so bit 9 of the count can never rise.
+The figures below come from run base_source (``signoff run
+signoff/gce_engine.toml --only lock,design,bench,coverage,mutants``), with
+the two extra benches. Coverage is the same with the engine bench alone.
 
-Two mutants survive:
+.. list-table::
+   :header-rows: 1
 
-- Mutant 9, the clock input of the reorder buffer's state clock gate
-  inverted. The label state registers then load on the falling edge of
-  ``clk``, from values that settled after the rising edge, so the next
-  rising edge sees the new state half a cycle early. The other readers of
-  that state already allow for a write in the same cycle, so only the lookup
-  status changes, for a query whose label word is written in that cycle. An
-  evaluator INPUT that waits for its label therefore takes it one cycle
-  sooner, and the records stay the same. In the window run the second record
-  leaves in cycle 1663 instead of 1664, and in a directed program
-  (configuration, correction of tile 0, then INPUT and OUTPUT of labels 0 to
-  5) the first ``REC_DECODE`` leaves in cycle 762 instead of 763. The other
-  eleven runs keep every record in its cycle. The interface leaves this
-  timing free, so no check of the bench can fail on it, and only a
-  cycle-exact comparison with the unchanged design catches it in
-  simulation. In a netlist the paths into the label state become half-cycle
-  paths. Synthesis of the mutated RTL times them against a required time of
-  409 ps instead of about 880 ps and still meets them, by 1.9 ps at its
-  estimate, so static timing may not catch it either. A scan shift through a netlist with these
-  flops on the falling edge would shorten its chains. That test needs a
-  layout of the mutated design and was not run.
-- Mutant 14, the full flag of the second chunk of the garbler input counter
-  stuck at 0. The flag marks bits 31:16 of the count as all ones, so the
-  count first goes wrong at garbler input 2^32 (4,294,967,296), not at
-  65,536. At one garbler INPUT per 5 cycles that takes about 2.1e10 cycles,
-  three to five days at the 55,000 to 90,000 cycles per second that
-  Verilator gives this bench, so no run reaches it. A simulation of the
-  counter alone with 4-bit chunks, with the same change, first differs at
-  count 256, as expected.
+   * - Figure
+     - All benches
+     - Engine bench alone
+     - Bar
+   * - Lines
+     - 99.8% (836 of 838)
+     - 99.8%
+     - 90%
+   * - Branches
+     - 99.7% (339 of 340)
+     - 99.7%
+     - 90%
+   * - Mutants caught
+     - 96.7% (29 of 30)
+     - 93.3% (28 of 30)
+     - 26 of 30
+   * - Control mutants caught
+     - 100% (20 of 20, one more proved equivalent)
+     - 100%
+     - 14 of 20
+
+The garbler run catches mutant 95, bit 9 of the next value of the garbler
+input counter's low chunk stuck at 0, at garbler input 512. The stuck bit is
+the register's input after the clear multiplexer, so bit 9 of the count can
+never rise.
+
+The extra engine bench catches mutant 9, the clock input of the reorder
+buffer's state clock gate inverted, in run ``xor_chain`` (run base_source). The
+label state registers then load on the falling edge of ``clk``, and the
+label lookup answers one cycle early for a query whose word is written in
+that cycle. The records stay the same, and the interface leaves their timing
+free, so no check at the ports can catch it. In a netlist the paths into the
+label state become half-cycle paths, which synthesis of the mutated RTL
+still meets, by 1.9 ps at its estimate. The engine bench alone still lets
+the mutant survive, and so it survives at a release.
+
+Mutant 14 survives. It holds the full flag of the garbler input counter's
+second chunk at 0, and the flag marks bits 31:16 of the count as all ones,
+so the count first goes wrong at garbler input 2^32 (4,294,967,296). At one
+garbler INPUT per 5 cycles that is about 2.1e10 cycles, three to five days
+at the 55,000 to 90,000 cycles per second that Verilator gives this bench.
+The counter unit bench fails on the same change at 4-bit chunks, but it
+cannot catch the mutant. Sign-off places each mutant inside its flattened
+copy of the engine, and the unit bench builds ``gce_counter`` from the
+unchanged RTL. In run base_source it passed with mutant 14 selected.
 
 Own checks
 ==========
@@ -286,7 +343,11 @@ Each of these was seen failing once on a bad input made for the purpose.
 Known gaps
 ==========
 
-- Mutants 9 and 14 survive, for the reasons given under Coverage and mutants.
+- Mutant 14 survives, and mutant 9 survives at a release, for the reasons
+  given under Coverage and mutants.
+- The clock gate check runs on the RTL only. The netlists hold no
+  ``gce_clock_gate``, and the flattened netlists that sign-off simulates
+  hold no ICG cell either.
 - The scan shift simulation has no delays, so shift timing rests on static
   timing in mode ``shift``. Capture is not simulated.
 - The check of the configuration packet against the hash latency works at the

@@ -81,6 +81,22 @@ output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# Four runs of the engine bench with every clock gate checked against its clock. Its bind reaches
+# inside the design, so it stays out of the bench that also runs on the netlists.
+[[extra_bench]]
+top = "gce_engine_tb"
+files = ["macros/fakeram7_128x64.v", "macros/fakeram7_64x256.v", "macros/fakeram_256x128.v", "model/gce_model_pkg.sv", "tb/gce_tb_pkg.sv", "tb/gce_engine_tb.sv", "tb/gce_clock_gate_check.sv"]
+inc = ["tests/cases"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +seed=1", "+test=xor_chain +seed=1", "+test=window +seed=1", "+test=reset_random +seed=1"]
+
+# Garbler input counter in 4-bit chunks. The engine's counter first carries into its third chunk at
+# garbler input 2^32, which no engine run reaches.
+[[extra_bench]]
+top = "gce_counter_tb"
+files = ["tb/gce_counter_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Faults: the review's high-severity cases, then the own checks
 [[fault]]
 name = "garbler_cot_label"

@@ -7,6 +7,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 ROUTER = /usr/local/bin/laypnr
 LAYOUT_SESSION = $(ROUTER) -no_splash -threads $(NUM_CORES) -exit
 
+# The router's own extraction and repair steps, which the ECO script calls
+ECO_HOOKS = tools/eco_hooks.tcl
+
 # Equivalence: the RTL written as a flat reference, then eqcheck on a job file,
 # against the synthesized netlist with gatesyn's stages as hints, and from the
 # synthesized netlist to a placed one register by register

@@ -209,11 +209,6 @@ gds: eco
 	$(FLOW) finish
 	$(MAKE) --no-print-directory check-gds-layers
 
-# Picture of the final placement for the README: macros named, cells by unit
-doc/layout.png: $(RESULTS)/6_final.def scripts/layout_picture.py
-	$(CHECK_PYTHON) scripts/layout_picture.py $< $@ --width 800 $(foreach lef,$(FINAL_LEFS),--lef $(lef))
-
-picture: doc/layout.png
 
 # Hand-off views: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at each
 # corner, each corner in a session of its own
@@ -229,14 +224,17 @@ views: gds
 	$(foreach corner,$(CORNER_NAMES),$(call write_views,$(corner),$(if $(filter slow,$(corner)),1,0)))
 	ls -l $(VIEWS)
 
+# Arguments: corner, whether to write the corner-free views, and optionally
+# the views folder and the results folder
 define write_views
-VIEW_DESIGN=$(DESIGN) VIEW_CORNER=$(1) VIEW_SHARED=$(2) VIEW_DIR=$(VIEWS) VIEW_DB=$(RESULTS)/6_final.odb \
-	VIEW_SDC=$(VIEW_SDC) VIEW_LIBS="$(CORNER_LIBS_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(LAYOUT_SESSION) flow/write_views.tcl > $(VIEWS)/views_$(1).log 2>&1 || (tail -20 $(VIEWS)/views_$(1).log; exit 1)
+VIEW_DESIGN=$(DESIGN) VIEW_CORNER=$(1) VIEW_SHARED=$(2) VIEW_DIR=$(or $(3),$(VIEWS)) VIEW_DB=$(or $(4),$(RESULTS))/6_final.odb \
+	VIEW_SDC=$(or $(3),$(VIEWS))/$(DESIGN)_views.sdc VIEW_LIBS="$(CORNER_LIBS_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYOUT_SESSION) flow/write_views.tcl > $(or $(3),$(VIEWS))/views_$(1).log 2>&1 || (tail -20 $(or $(3),$(VIEWS))/views_$(1).log; exit 1)
 
 endef
 
-# Sign-off: the whole command, then the own scripts on the final layout
+# Sign-off: the whole command, then the own scripts on the final layout, for
+# release 1.0 and then for the ECO of release 1.1
 SIGNOFF_OUT := build/signoff/full
 
 # The grid check reads the final DEF with the reduced stack, whose clock
@@ -252,6 +250,7 @@ signoff: views place-defs
 		CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_SPEF_slow=$(VIEWS)/$(DESIGN)_slow.spef \
 		CLOCK_SPEF_fast=$(VIEWS)/$(DESIGN)_fast.spef || status=1; \
 	scripts/check_grid_tracks.tcl --def $(RESULTS)/6_final.def $(foreach lef,$(FINAL_LEFS),--lef $(lef)) || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 signoff-quick:
@@ -272,4 +271,7 @@ CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_SDC=$(SDC_FUNC) CLOCK_CORNER=$(1) CLOCK_RC=$(P
 endef
 
 clean:
-	rm -rf $(BUILD) $(KIT)
+	rm -rf $(BUILD) $(KIT) build/eco1
+
+# Release 1.1
+include eco/eco1.mk

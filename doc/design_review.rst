@@ -146,3 +146,69 @@ that covers the case.
        does not wrap within a session.
      - ``ot_index_no_wrap``, ``tile_count_wraps``
      - window, expand
+
+Change 1: correction order error
+================================
+
+The findings below hold for the change plan of release 1.1 as first written,
+before the RTL patch and the ECO script. Each fix went into the change as the
+fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 32 14 12
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Fault
+     - Covered by
+   * - The tile compare breaks past tile 511. In the window's wrap run, with
+       corrections two tiles ahead, a 9-bit C reads 0 after correction 511,
+       and INPUT 65,152 (tile 509) tests 509 >= 0 and fails. With a wider C,
+       INPUT 128 of tile 513 before correction 513 tests 1 >= 513 and stalls
+       as before.
+     - High
+     - The rule is decided as ((j[15:7] - C) mod 512) < 256 with a 9-bit C
+       that wraps, which is exact inside the window and needs no L.
+     - ``plain_tile_compare``
+     - window (``window_wrap``, ``order_wrap_after``), illegal (``order_wrap_before``)
+   * - The window result is not where the check was placed. With C = 1,
+       L = 10 and INPUT 300, d = 290, so ``ERR_OT_WINDOW`` is due, but an
+       ingress error marker is weighed ahead of the window status and reports
+       code 9.
+     - High
+     - The flag travels with the instruction in bit 16 of the word and is
+       weighed in the sequencer after the window status. The issue path's
+       slack is budgeted in the plan and recorded before and after the ECO.
+     - ``order_check_dropped``
+     - window (``order_outside_window``), run r12
+   * - Counting C and comparing at different points fails a legal stream.
+       With the correction FIFO full, beat 63 of correction 1 sits in the
+       skid register when the next instruction beat, with INPUT 128, is
+       accepted, and a C counted behind the compare still reads 1.
+     - Medium
+     - C is counted and compared at the head of the ingress, where both
+       beats are accepted.
+     -
+     - illegal (``order_boundary``)
+   * - New flops unbalance the scan chains or flip a chain's output. About 29
+       new flops stitched near the ingress make chains of 833 to 848, and one
+       flop more turns a chain's end inverter into a polarity change.
+     - Medium
+     - The 26 new flops go in as eleven pairs and four singles, one segment
+       to each of chains 1 to 15, so every chain holds 834 or 835 flops. Each
+       single brings its own inverter.
+     -
+     - Scan shift simulation of the ECO netlist in ``make signoff``
+   * - CI and the ECO's goals would not check the change. The bench is at
+       the design check's twelve runs, CI without the patch finds no files,
+       coverage and mutants of the new logic would wait for ``make signoff``,
+       and goals set from the result cannot fail.
+     - Medium
+     - The cases join existing runs. CI applies the patch and runs the lock,
+       design, bench, coverage and mutant checks of the ECO configuration.
+       Its goals come from the change plan's budgets, not from a result, and
+       were written before the ECO's first sign-off run.
+     -
+     - CI step ``eco1-signoff-source``, goals of the ECO configuration

@@ -10,6 +10,11 @@ passed (``SIGNOFF PASS``), and so did the project's own checks on it: the
 scan shift and reset simulations, the clock report, and the floorplan, feed
 point, threshold voltage, layer, view and grid track checks.
 
+Release 1.1 is a functional ECO on that layout (run r12). It keeps the die,
+pins, grid, macros and placement, adds 273 cells, and passes the same checks
+with the same drop. Where a figure of release 1.1 differs, it is given
+beside release 1.0's.
+
 Placing the block
 =================
 
@@ -174,7 +179,8 @@ buffer tree.
 The timing models give the worst port of each group as follows. Each figure
 counts from the clock edge at the ``clk`` pin. ``make check-views`` measured
 each one on the routed design with its own SDC and parasitics and on the
-model in a chip-level wrapper, and they agree within 0.71 ps.
+model in a chip-level wrapper, and they agree within 0.71 ps, in release 1.0
+and in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -277,9 +283,11 @@ the full behaviour.
 Scan
 ====
 
-The 13,329 flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
-Chain 0 holds 834 flops and chains 1 to 15 hold 833. A full load takes 834
-cycles of ``scan_clk``, 4.17 us at 200 MHz. Set ``test_mode`` to 1, which
+In release 1.1 the 13,355 flops form 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. Chains 3 to 9 and 11 to 14 hold 835 flops, and chains 0, 1,
+2, 10 and 15 hold 834. A full load takes 835 cycles of ``scan_clk``, 4.18 us
+at 200 MHz. In release 1.0 chain 0 held 834 flops and chains 1 to 15 held
+833. Set ``test_mode`` to 1, which
 selects ``scan_clk`` and holds the internal reset inactive, and ``scan_en``
 to 1, which makes every flop shift and opens every clock gate.
 
@@ -289,11 +297,15 @@ place holds the complement of the bit shifted in. Each ``scan_out[i]`` is
 driven by a cell of its own beside the last flop, a buffer after chain 0
 and an inverter after each of chains 1 to 15, whose length is odd. Every
 ``scan_out[i]`` therefore gives back ``scan_in[i]`` without inversion after
-the chain's length of shifts. The order of the flops follows the clock
+the chain's length of shifts. The ECO of release 1.1 put two new flops into
+each of eleven chains and one into each of chains 1, 2, 10 and 15, each
+single flop followed by an inverter of its own. Past that inverter the
+complement falls on the even places of those four chains, and the scan
+outputs keep their polarity. The order of the flops follows the clock
 tree, not the location, and the final netlist (``gce_engine.v``) is the
 reference for the test pattern tools. ``scan_out`` is unspecified in mode
-``func``. A shift through every chain of route9's final netlist passed in
-simulation (``make scan-sim``).
+``func``. A shift through every chain of route9's final netlist, and of the
+release 1.1 ECO's, passed in simulation (``make scan-sim``, run r12).
 
 The timing models cover mode ``func`` only. Time the scan ports in mode
 ``shift`` with the netlist, the parasitics and ``gce_engine_shift.sdc``.
@@ -338,8 +350,9 @@ the abstract has the die size, every port on its edge and layer, nothing
 above M7 and an M7 supply shape on every feed point, that each timing model
 gives the routed design's port figures within 2 ps, that the netlist links
 with the kit's cells and SRAMs and has exactly the ports of the interface,
-and that the GDS has no shape above M7. It passed on run route9 at the slow
-and fast corners. The typical model is not checked.
+and that the GDS has no shape above M7. It passed on run route9 and on the
+views of release 1.1 (``build/views_eco1``, run r12) at the slow and fast
+corners. The typical model is not checked.
 
 The reduced stack is made at build time by ``scripts/reduce_stack.tcl``
 (``make stack``), which takes the kit's technology LEF and removes M8, M9,
@@ -365,7 +378,8 @@ The timing ECO repairs hold inside the block to 8 ps beyond the
 specification's uncertainty, because flat timing across the block read hold
 inside it 4 to 6 ps worse than the block's own timing. Sign-off of route9
 gave +10.2 ps of hold (fast corner, both modes) and +23.0 ps of setup (mode
-``func``, slow corner).
+``func``, slow corner). Release 1.1 gave +11.0 ps of hold and +23.6 ps of
+setup.
 
 Host rules
 ==========
@@ -373,4 +387,7 @@ Host rules
 The host must keep the ordering rule and the session-number rule of
 *Neversink-GCE engine interface*. A session number must never repeat under
 the same offset or seeds, across resets and across the 16 engines, or the
-evaluator can learn the offset.
+evaluator can learn the offset. From release 1.1 a breach of ordering rule b ends in
+``ERR_CORRECTION_ORDER`` rather than a possible stall, so a driver can tell
+it from a slow engine. A breach of rule c can still stall the engine until
+reset.

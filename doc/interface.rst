@@ -381,6 +381,9 @@ in the session, and the engine treats it as follows:
 
 - If d >= 256 - (L mod 2), the index is outside the window and the INPUT
   fails with ``ERR_OT_WINDOW``. This covers an index already consumed below L.
+- From release 1.1, if the label's tile had no accepted correction packet
+  when the INPUT's beat was accepted, the INPUT fails with
+  ``ERR_CORRECTION_ORDER`` (see Correction order below).
 - If the label inside the window has already been consumed, the INPUT fails
   with ``ERR_OT_CONSUMED``.
 - If the label has not yet been produced, the INPUT waits for it.
@@ -404,9 +407,35 @@ b. The correction packet of tile t stands in the stream before every
 c. The correction packet of tile t stands after every evaluator INPUT of a
    label below 128(t - 2).
 
-The engine does not detect a breach of rule b or c. It can then stall until
+From release 1.1 the engine detects every breach of rule b, from stream
+order alone, and fails the INPUT with ``ERR_CORRECTION_ORDER``. Release 1.0
+let such an INPUT wait for its label, and it could stall until reset. The
+engine does not detect a breach of rule c, which can still stall it until
 reset. A skipped index holds L, so a later INPUT fails with ``ERR_OT_WINDOW``
 once its index is 256 or more past the skipped one.
+
+Correction order
+================
+
+This check is part of release 1.1. Let C be the number of correction packets
+of the session whose beat 63 has been accepted. C is 0 after reset and when a
+configuration is applied. An evaluator INPUT that refers to session label
+n = L + d breaches rule b when floor(n / 128) >= C, with C taken when the
+INPUT's beat is accepted, not when the INPUT issues. A correction beat
+accepted after the INPUT's beat never makes it legal, and the outcome does not
+depend on FIFO depth, hash load or ``m_axis_tready``.
+
+The engine holds L and the index in 16 bits, so it knows the tile of n only
+modulo 512, as index bits [15:7]. For an INPUT inside the window that tile
+lies between C - 3 and C + 2, so the rule is decided exactly as
+((j[15:7] - C) mod 512) < 256, with C counted in 9 bits that wrap.
+
+The checks on one INPUT apply in this order: format, window, correction order,
+consumed. An INPUT outside the window that also breaches rule b therefore
+fails with ``ERR_OT_WINDOW``. A consumed label was made from a correction
+accepted earlier, so the last two checks never both apply. Garbler INPUTs
+ignore the index and are not checked. A stream that keeps all three rules
+sees no change from release 1.0 in any record or in any cycle.
 
 Shared resources and ordering
 =============================
@@ -515,13 +544,21 @@ Errors
      - ``ERR_INPUT_FORMAT``
      - INPUT with [17:16] not zero
      - Word
+   * - 9
+     - ``ERR_CORRECTION_ORDER``
+     - Evaluator INPUT whose label lies in a tile whose correction packet had
+       not been accepted in full when the INPUT's beat was accepted (from
+       release 1.1)
+     - Word
 
 A beat error is found on the beat that shows it (a missing TLAST on the last
 beat, a cut-short packet on the beat of the other kind). When one beat shows
 several faults, the code is the first that applies in this order:
 ``ERR_KIND``, the length error of the open packet, ``ERR_NOT_CONFIGURED``,
 ``ERR_OFFSET_BIT0``, the length error of the beat's own packet. An INPUT with
-a bad format fails with ``ERR_INPUT_FORMAT`` before its index is looked at.
+a bad format fails with ``ERR_INPUT_FORMAT`` before its index is looked at,
+and an evaluator INPUT is checked for the window, then the correction order,
+then a consumed label.
 
 After an error the engine behaves exactly as follows:
 

@@ -846,3 +846,98 @@ The AND interval leaves room for 40/R - 1 independent XORs between two ANDs,
 one a cycle. The latencies come from the slot calendar. *Neversink-GCE engine
 interface* (Performance figures) defines how the testbench measures each
 figure at the ports.
+
+Release 1.1: correction order check
+===================================
+
+Release 1.1 adds ``ERR_CORRECTION_ORDER`` (*Neversink-GCE engine interface*,
+Correction order) as a functional ECO on the routed release 1.0 layout. The
+RTL, model and testbench change is ``eco/correction_order.patch``, which
+``make`` applies to a copy of the release 1.0 sources under ``build/eco1``.
+Release 1.0 itself is rebuilt from the unchanged sources.
+
+Where the check sits
+--------------------
+
+The ingress counts C and checks the instructions against it at the head,
+where both kinds of beat are accepted:
+
+- ``correction_closed`` registers the take of a correction's beat 63, and
+  ``corrections`` (9 bits, wrapping) adds it one cycle later. The count at
+  the head is ``corrections + correction_closed``, so an instruction beat
+  accepted in the next cycle already sees the correction. Registering the
+  take keeps the count off the head's take decision, which arrives about
+  200 ps before the end of the cycle in release 1.0.
+- Each of the eight slots of the head beat gets an order flag when it holds
+  an evaluator INPUT with [17:16] = 0 and ((j[15:7] - C) mod 512) < 256.
+- The flags travel with their beat through the two-entry instruction FIFO
+  (``ins_first_order``, ``ins_second_order``), and the flag of the slot that
+  leaves is ORed into bit 16 of ``ins_word``.
+
+The sequencer weighs the flag at issue, after the window check. A flagged
+evaluator INPUT reads the reorder status as refused unless the status is
+the window error, so it never takes a label and fails once its status is
+known. The error select gives ``ERR_OT_WINDOW`` first, then
+``ERR_CORRECTION_ORDER``, then ``ERR_OT_CONSUMED``. The record's word has
+bit 16 cleared, and the sequencer's own format check reads bit 17 alone.
+
+Netlist change
+--------------
+
+The ECO (``eco/eco1.tcl``) starts from release 1.0's final database and
+finds every object by query. The new logic is written once more at the cut
+of the release 1.0 netlist (``eco/eco1_logic.sv``): its inputs are register
+outputs and inputs of that netlist and its outputs take over a few loads.
+Synthesis maps it on its own with input delays taken from the release 1.0
+layout (``eco/eco1_logic.sdc``), and the script adds its cells and rewires
+these loads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Existing pin
+     - New driver
+   * - D of ``u_ingress.ins_word[16]``
+     - The old D ORed with the selected order flag
+   * - Every reader of ``u_reorder.ot_status[1:0]`` except the scan path
+     - The status as the issue stage weighs it
+   * - D of ``u_sequencer.execute_error_code[3:1]``
+     - Code 9 in place of code 7 for a flagged INPUT
+   * - The egress record's bit 48, at the gate that reads
+       ``u_sequencer.issue_word[16]``
+     - Bit 16 cleared for an evaluator INPUT
+   * - The gate that reads ``u_sequencer.decode_word[16]`` for the format
+       check
+     - A tie-high cell, so that bit 16 reads as zero
+
+The signoff command's equivalence check proves the result equal to the
+synthesized changed RTL, register by register.
+
+Budgets
+-------
+
+The plan allowed at most 500 added cells, no start cell moved or removed and
+at most 1,000 rerouted nets, and the ECO configuration holds these as goals.
+The cell budget covers the new logic as first estimated (26 flops, eight
+9-bit compares of about 18 cells each, the counter and the FIFO muxes, about
+230 cells), four scan inverters, and up to 250 hold and repair buffers. The
+net budget covers one new net for each added cell (500), the existing nets
+that gain or lose a pin (112 head bits, 30 register pins and 30 scan links),
+and as many again for neighbours that the router moves out of the way.
+
+The issue path is the one that the plan names as the likeliest to need room.
+Its start is the reorder status register, whose readers now see one more
+gate. In the ECO's own extraction the worst path from ``ot_status[0]`` had
++181.5 ps before the change and +146.2 ps after, and from ``ot_status[1]``
++250.2 ps before and +171.6 ps after (run r12). The design's worst path stays
+elsewhere.
+
+Scan chains
+-----------
+
+Chains 1 to 15 held 833 flops behind their own output inverter and chain 0
+held 834. The 26 new flops go in as eleven pairs and four single flops, one
+segment on each of chains 1 to 15, at the register nearest to the segment.
+Every chain then holds 834 or 835 flops. Each single flop brings an inverter
+of its own, so no chain changes the polarity of its scan output.

@@ -340,11 +340,99 @@ Each of these was seen failing once on a bad input made for the purpose.
      - A constraint file with a misspelt port and missing output delays, and
        a database with overlapping macros and a disconnected supply pin.
 
+Release 1.1: correction order
+=============================
+
+The change's testbench and model are part of ``eco/correction_order.patch``
+and run on its copy of the sources (``make eco1-src``). The model applies
+the checks of an evaluator INPUT in the order format, window, correction
+order, consumed. It keeps C as the count of corrections whose beat 63 it has
+taken, cleared by a configuration, and works out the label n = L + d exactly,
+not modulo 512. The cases join the existing runs after their old traffic, so
+the twelve runs stay within the design check's limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Run
+     - Program
+     - What it holds
+   * - window
+     - ``order_even_two_tiles``, ``order_odd_two_tiles``,
+       ``order_even_three_tiles``, ``order_odd_three_tiles``
+     - L even and odd, windows over two and three tiles, a legal INPUT and
+       a breach on each side of the boundary (for example L = 131, C = 3:
+       INPUT 383 legal, 384 fails)
+   * - window
+     - ``order_outside_window``
+     - C = 1, L = 10, INPUT 300 gives ``ERR_OT_WINDOW``, not code 9
+   * - window
+     - ``order_wrap_after``
+     - INPUT 65,152 right after correction 511 is legal, indices 0 to 63
+       past the wrap are legal, and index 128 (label 65,664, tile 513)
+       fails with correction 513 held back
+   * - illegal
+     - ``order_slot3``
+     - Instruction 3 of a beat breaches. Instructions 0 to 2 send their
+       records first and 4 to 7 send none
+   * - illegal
+     - ``order_format_first``
+     - A breaching INPUT with bit 16 set gives ``ERR_INPUT_FORMAT``
+   * - illegal
+     - ``order_boundary``
+     - INPUT 128t in the first instruction beat after beat 63 of correction
+       t is legal with the correction FIFO full (t = 1), full for about 600
+       cycles (t = 2) and drained (t = 3). The same INPUT in the last beat
+       before correction 4 fails
+   * - illegal
+     - ``order_wrap_before``
+     - L = 65,281, C = 511: INPUT 65,407 is legal and index 65,535 fails
+   * - backpressure
+     - ``order_stall_full``, ``order_stall_empty``, ``order_stall_egress``
+     - A breach followed by five instruction beats and then its correction,
+       with the instruction FIFO full, with it empty, and with
+       ``m_axis_tready`` low for 400 cycles. Each ends in the error record
+   * - reconfig
+     - ``reconfig_order``
+     - A new configuration clears C: INPUT 0 before correction 0 fails
+   * - reset
+     - ``reset_order_traffic``, ``reset_order``
+     - A reset after 29 records of traffic with C = 3, then INPUT 0 of the
+       new session before correction 0 fails
+
+The bench prints one digest line for each program, over the kind, data and
+cycle of every record. All 40 programs of release 1.0, in all twelve runs,
+give the same digest on the changed RTL as the release 1.0 bench on the
+release 1.0 RTL, so no record of a legal stream moved by a cycle. On the
+release 1.0 RTL the new breach cases fail: four stall until the watchdog and
+eight take the label where the error is due. The two that check only the
+order of the earlier checks pass on both.
+
+Eight faults were planted in copies of the changed RTL, and each was caught:
+the plain 9-bit tile compare (``window_wrap``), a plain compare with a
+16-bit count (``order_wrap_after``), the check dropped, C counted a cycle
+behind the compare (``order_boundary``), the correction order weighed before
+the window (``order_outside_window``), a configuration that keeps C
+(``reconfig_order``), the flag left in the reported word, and the sequencer's
+format check reading bit 16. The first and the third are ``[[fault]]``
+entries of ``signoff/gce_engine_eco1.toml``.
+
+The bench takes about 20.5 s on the changed sources, against 13 s before,
+mostly for the two walks of 65,000 labels to the wrap.
+
 Known gaps
 ==========
 
 - Mutant 14 survives, and mutant 9 survives at a release, for the reasons
   given under Coverage and mutants.
+- The bench does not test that rule c stays undetected, because a stall
+  cannot be told from a slow engine at the ports. That a reset clears C
+  cannot be told from the configuration clearing it, since every session
+  after a reset starts with a configuration.
+- In ``order_boundary`` the instruction beat right behind correction 1 is
+  accepted while beat 63 still waits, so the full FIFO shows only as waits
+  of 3 and 6 cycles on the correction's last beats.
 - The clock gate check runs on the RTL only. The netlists hold no
   ``gce_clock_gate``, and the flattened netlists that sign-off simulates
   hold no ICG cell either.

@@ -5,7 +5,9 @@ Runs
 The RTL is frozen at commit c72b25d. At freeze the design synthesizes to
 39,882 cells on a core of 228.744 x 163.35 um inside a die of 232.848 x 167.67
 um, from the 52% starting utilization at 1.40:1. A later RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Release 1.1 changes the RTL only
+through ``eco/correction_order.patch``, applied to a copy, and its layout is
+an ECO on release 1.0's (run r12).
 
 Each row is a run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derate and 30 ps setup uncertainty, read from the flow's
@@ -136,3 +138,13 @@ of each run is in the file that the first column names.
      - 0
      - 39,882 synthesized, 46,233 placed
      - 8,332.9
+   * - `r12 <r12_eco1.rst>`_
+     - 712cfaa (release 1.1 ECO)
+     - ECO on release 1.0's final database, sign-off (eco1_try3)
+     - +23.6 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - incremental route on release 1.0's
+     - 0
+     - 40,278 synthesized, 46,506 placed (273 added)
+     - 8,366.8

@@ -112,5 +112,19 @@ grid tracks. The floorplan check was not run on the ECO, because it reads a
 placed DEF, and the frozen check holds the ECO to release 1.0's placement,
 pins and outline.
 
-Not run in this record: the testbench checks of the ECO configuration, which
-ran in run eco1_source, and its faults, which run with ``--release``.
+The whole sign-off of the ECO configuration then ran on the same build with
+``--record`` (run eco1), which wrote the ECO's rows of ``runs/signoff.csv``
+under its own name, since the command keeps one file for every
+configuration. It gave SIGNOFF PASS (``r12_signoff_excerpt.txt``)::
+
+  PASS  bench        16 of 16 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  goals        12 of 12 items passed
+  PASS  faults       11 of 11 items passed
+  SIGNOFF PASS gce_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The faults check planted the eleven faults that need no layout; the others
+run with ``--release``. The mutant check caught 29 of 30 drawn mutants and 20
+of 20 control mutants. Mutant 14 survives, and the one mutant drawn in the
+new logic (``correction_closed`` stuck at 0) was caught.

@@ -21,3 +21,25 @@ gce_engine,setup_slack_ns,0.022997
 gce_engine,synth_cells,39882
 gce_engine,timed_endpoints,57258
 gce_engine,wire_length_um,582449
+gce_engine_eco1,and_interval_by_units,40
+gce_engine_eco1,and_latency_by_units,63
+gce_engine_eco1,bench_and_interval_cycles,20
+gce_engine_eco1,bench_and_latency_cycles,27
+gce_engine_eco1,bench_label_interval_cycles,5
+gce_engine_eco1,bench_round_units,2
+gce_engine_eco1,bench_xor_dependent_cycles,1
+gce_engine_eco1,cell_area_um2,8366.85
+gce_engine_eco1,core_area_um2,37365.3
+gce_engine_eco1,die_area_um2,39041.6
+gce_engine_eco1,excepted_endpoints,20
+gce_engine_eco1,exceptions,12
+gce_engine_eco1,hold_slack_ns,0.011001
+gce_engine_eco1,label_interval_by_units,10
+gce_engine_eco1,max_delays_ns,5.9375
+gce_engine_eco1,period_ns,0.9375
+gce_engine_eco1,power_mw,70.2944
+gce_engine_eco1,round_units_built,2
+gce_engine_eco1,setup_slack_ns,0.023636
+gce_engine_eco1,synth_cells,40278
+gce_engine_eco1,timed_endpoints,57362
+gce_engine_eco1,wire_length_um,586877

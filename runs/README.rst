@@ -148,3 +148,13 @@ of each run is in the file that the first column names.
      - 0
      - 40,278 synthesized, 46,506 placed (273 added)
      - 8,366.8
+   * - `r13 <r13_release11.rst>`_
+     - 1dada68 (release 1.1)
+     - clean make signoff of both releases and release run of 1.1, SIGNOFF PASS
+     - +23.6 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - incremental route on release 1.0's
+     - 0
+     - 40,278 synthesized, 46,506 placed (273 added)
+     - 8,366.8

@@ -56,7 +56,7 @@ The lock check does not apply in a clone that stands alone. It passed in
 the working copy (runs eco1 and eco1_source).
 
 ``signoff run signoff/gce_engine_eco1.toml --release`` then ran on the same
-build, in 59 minutes. It gave SIGNOFF PASS with the same figures, and its
+build, in 35 minutes. It gave SIGNOFF PASS with the same figures, and its
 faults check planted all 21 faults of the ECO configuration (the eight review
 cases of release 1.0 and the change's two, on the changed sources; seven
 own-check inputs and four damaged views, on the ECO's layout), each caught

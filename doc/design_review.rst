@@ -172,7 +172,8 @@ fix column says.
      - The rule is decided as ((j[15:7] - C) mod 512) < 256 with a 9-bit C
        that wraps, which is exact inside the window and needs no L.
      - ``plain_tile_compare``
-     - window (``window_wrap``, ``order_wrap_after``), illegal (``order_wrap_before``)
+     - window (``window_wrap``, ``order_wrap_after``), illegal
+       (``order_wrap_before``)
    * - The window result is not where the check was placed. With C = 1,
        L = 10 and INPUT 300, d = 290, so ``ERR_OT_WINDOW`` is due, but an
        ingress error marker is weighed ahead of the window status and reports

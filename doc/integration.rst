@@ -387,7 +387,7 @@ Host rules
 The host must keep the ordering rule and the session-number rule of
 *Neversink-GCE engine interface*. A session number must never repeat under
 the same offset or seeds, across resets and across the 16 engines, or the
-evaluator can learn the offset. From release 1.1 a breach of ordering rule b ends in
-``ERR_CORRECTION_ORDER`` rather than a possible stall, so a driver can tell
-it from a slow engine. A breach of rule c can still stall the engine until
-reset.
+evaluator can learn the offset. From release 1.1 a breach of ordering rule
+b ends in ``ERR_CORRECTION_ORDER`` rather than a possible stall, so a driver
+can tell it from a slow engine. A breach of rule c can still stall the
+engine until reset.

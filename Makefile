@@ -3,22 +3,47 @@
 SHELL := /bin/bash
 DESIGN := gce_engine
 NUM_CORES := 8
-BUILD := build/flow
 KIT := build/kit
+
+# Grade: 1066 builds releases 1.0 and 1.1 at 1,066.7 MHz; 1200 builds release
+# 1.1's sources afresh at 1,200 MHz (release 2.0) with the same rules, in a
+# folder of its own. The targets g1200-NAME run NAME for that grade.
+GRADE ?= 1066
+ifeq ($(GRADE),1200)
+GRADE_DIR := build/g1200
+BUILD := $(GRADE_DIR)/flow
+FLOW_CONFIG := flow/config_1200.mk
+VIEWS := $(GRADE_DIR)/views
+DFT_DIR := $(GRADE_DIR)/dft
+else ifeq ($(GRADE),1066)
+BUILD := build/flow
+FLOW_CONFIG := flow/config.mk
+VIEWS := build/views
+else
+$(error GRADE is 1066 or 1200, not $(GRADE))
+endif
 
 include tools/tools.mk
 include tools/sim.mk
 
 # Own checks, on the detailed-placed DEF until there is a routed one
-PLACED_DEF := build/flow/results/asap7/gce_engine/base/3_place.def
+PLACED_DEF := $(BUILD)/results/asap7/gce_engine/base/3_place.def
+CHECK_RESULTS := $(BUILD)/results/asap7/gce_engine/base
+SCAN_DB := $(CHECK_RESULTS)/6_final.odb
 include scripts/checks.mk
 include scripts/dft.mk
 include scripts/views.mk
 include scripts/drop.mk
 
 # Sources, packages first
-RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASE_RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES ?= $(RELEASE_RTL_FILES)
+ifeq ($(GRADE),1200)
+RTL_FILES := $(addprefix build/eco1/src/,$(RELEASE_RTL_FILES))
+SDC_FUNC := constraints/gce_engine_1200_func.sdc
+else
 SDC_FUNC := constraints/gce_engine_func.sdc
+endif
 SDC_SHIFT := constraints/gce_engine_shift.sdc
 
 # Kit and reduced stack
@@ -59,7 +84,7 @@ EQUIV_WALL ?= 1800
 
 # The stock flow, on the reduced platform, with the synthesized netlist taken as done
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(BUILD) \
 	PLATFORM_DIR=$(CURDIR)/$(PLATFORM_DIR) \
 	TECH_LEF=$(CURDIR)/$(TECH_LEF) \
@@ -68,6 +93,9 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+# Path groups
+.PHONY: path-groups
 
 .PHONY: all stack synth floorplan place check-place place-defs equiv-synth equiv-place flow-ci equivalence-ci cts route eco gds picture views signoff signoff-quick clock-report clean
 
@@ -212,7 +240,6 @@ gds: eco
 
 # Hand-off views: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at each
 # corner, each corner in a session of its own
-VIEWS := build/views
 VIEW_SDC := $(VIEWS)/$(DESIGN)_views.sdc
 
 views: gds
@@ -251,6 +278,7 @@ signoff: views place-defs
 		CLOCK_SPEF_fast=$(VIEWS)/$(DESIGN)_fast.spef || status=1; \
 	scripts/check_grid_tracks.tcl --def $(RESULTS)/6_final.def $(foreach lef,$(FINAL_LEFS),--lef $(lef)) || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory g1200-signoff || status=1; \
 	exit $$status
 
 signoff-quick:
@@ -258,20 +286,38 @@ signoff-quick:
 
 # Skew and insertion delay at registers and macro clock pins, corner by corner
 CLOCK_REPORT_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_REPORT_DIR ?= $(BUILD)
 clock-report:
 	$(foreach corner,slow fast,$(call clock_report,$(corner)))
 
 define clock_report
 CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_SDC=$(SDC_FUNC) CLOCK_CORNER=$(1) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
 	CLOCK_LIBS="$(CORNER_LIBS_$(1))" CLOCK_SPEF=$(CLOCK_SPEF_$(1)) \
-	$(LAYOUT_SESSION) scripts/clock_report.tcl > $(BUILD)/clock_report_$(1).log 2>&1 \
-	|| (grep '^clock report:' $(BUILD)/clock_report_$(1).log; tail -5 $(BUILD)/clock_report_$(1).log; exit 1)
-	grep '^clock report:' $(BUILD)/clock_report_$(1).log
+	$(LAYOUT_SESSION) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_report_$(1).log 2>&1 \
+	|| (grep '^clock report:' $(CLOCK_REPORT_DIR)/clock_report_$(1).log; tail -5 $(CLOCK_REPORT_DIR)/clock_report_$(1).log; exit 1)
+	grep '^clock report:' $(CLOCK_REPORT_DIR)/clock_report_$(1).log
 
 endef
 
+# Worst path of each path group at one corner, on a placed or routed
+# database, with placement estimates unless GROUPS_SPEF names parasitics
+GROUPS_DB ?= $(RESULTS)/3_place.odb
+GROUPS_CORNER ?= slow
+GROUPS_TREE ?= 0
+GROUPS_SPEF ?=
+GROUPS_OUT ?= $(BUILD)/path_groups_$(notdir $(basename $(GROUPS_DB)))_$(GROUPS_CORNER).txt
+path-groups:
+	GROUPS_DB=$(GROUPS_DB) GROUPS_SDC=$(SDC_FUNC) GROUPS_LIBS="$(CORNER_LIBS_$(GROUPS_CORNER))" \
+	GROUPS_RC=$(PLATFORM_DIR)/setRC.tcl GROUPS_TREE=$(GROUPS_TREE) GROUPS_SPEF=$(GROUPS_SPEF) GROUPS_OUT=$(GROUPS_OUT) \
+		$(LAYOUT_SESSION) scripts/path_groups.tcl > $(GROUPS_OUT:.txt=.log) 2>&1 \
+		|| (tail -20 $(GROUPS_OUT:.txt=.log); exit 1)
+	grep -E '^path group|^tns' $(GROUPS_OUT:.txt=.log)
+
 clean:
-	rm -rf $(BUILD) $(KIT) build/eco1
+	rm -rf $(BUILD) $(KIT) build/eco1 build/g1200
 
 # Release 1.1
 include eco/eco1.mk
+
+# Release 2.0
+include g1200/g1200.mk

@@ -3,7 +3,7 @@
 ECO1 := build/eco1
 ECO1_PATCH := eco/correction_order.patch
 ECO1_SRC := $(ECO1)/src
-ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RELEASE_RTL_FILES))
 ECO1_NETLIST := $(ECO1)/synth/$(DESIGN).v
 ECO1_LOGIC := $(ECO1)/logic/gce_eco1_logic.v
 ECO1_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco1
@@ -17,7 +17,7 @@ ECO1_SIGNOFF_OUT := build/signoff/eco1
 # the patch, and the design file's paths pointed at the copy
 eco1-src: $(ECO1_SRC)/.applied
 
-$(ECO1_SRC)/.applied: $(ECO1_PATCH) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) design.json
+$(ECO1_SRC)/.applied: $(ECO1_PATCH) $(RELEASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv) design.json
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
 	cp -r rtl model tb design.json $(ECO1_SRC)/
@@ -25,6 +25,8 @@ $(ECO1_SRC)/.applied: $(ECO1_PATCH) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) 
 	sed -e 's|"rtl/|"$(ECO1_SRC)/rtl/|g' -e 's|"model/|"$(ECO1_SRC)/model/|g' -e 's|"tb/|"$(ECO1_SRC)/tb/|g' \
 		$(ECO1_SRC)/design.json > $(ECO1)/design.json
 	touch $@
+
+$(ECO1_RTL): $(ECO1_SRC)/.applied ;
 
 # The changed RTL through synthesis, as the reference of the ECO's equivalence check
 eco1-synth: $(ECO1_NETLIST)
@@ -92,7 +94,7 @@ eco1-checks:
 	$(MAKE) --no-print-directory -k check-feed-points PLACED_DEF=$(ECO1_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory -k clock-report check-slvt check-gds-layers check-views \
 		RESULTS=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS) SLVT_DESIGN=$(ECO1_RESULTS)/6_final.def \
-		FINAL_GDS=$(ECO1_RESULTS)/6_final.gds CLOCK_REPORT_DB=$(ECO1_RESULTS)/6_final.odb \
+		FINAL_GDS=$(ECO1_RESULTS)/6_final.gds CLOCK_REPORT_DB=$(ECO1_RESULTS)/6_final.odb CLOCK_REPORT_DIR=$(ECO1) \
 		CLOCK_SPEF_slow=$(ECO1_VIEWS)/$(DESIGN)_slow.spef CLOCK_SPEF_fast=$(ECO1_VIEWS)/$(DESIGN)_fast.spef || status=1; \
 	scripts/check_grid_tracks.tcl --def $(ECO1_RESULTS)/6_final.def $(foreach lef,$(FINAL_LEFS),--lef $(lef)) || status=1; \
 	exit $$status

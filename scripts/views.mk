@@ -21,7 +21,7 @@ check-views:
 # Abstract: die, pins, layers and feed points
 check-lef:
 	$(CHECK_PYTHON) scripts/check_view_lef.py $(VIEWS)/$(DESIGN).lef --interface doc/interface.rst \
-		--config $(FLOW_CONFIG) --kit-lef $(KIT_TECH_LEF) --tech-lef $(TECH_LEF)
+		--config flow/config.mk --kit-lef $(KIT_TECH_LEF) --tech-lef $(TECH_LEF)
 
 # Timing models against the routed design, one corner per session
 check-timing-model: $(MODEL_CHECKS)

@@ -213,3 +213,97 @@ fix column says.
        were written before the ECO's first sign-off run.
      -
      - CI step ``eco1-signoff-source``, goals of the ECO configuration
+
+Release 2.0: the 1,200 MHz grade
+================================
+
+The findings below hold for the grade's plan and limits as first written,
+before its first layout. They come from reading and arithmetic against the
+plan, the integration notes, the constraints and the run records of
+release 1.1. Each fix went into the plan or the limits as the fix column
+says. The runs that cover them are those of the grade (*Neversink-GCE
+engine specification*, Release 2.0: the 1,200 MHz grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 32 14 12
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Fault
+     - Covered by
+   * - Port delays given as shares of the period make the ports easier than
+       the specification allows. 65% of 833.3 ps is 541.6 ps, against the
+       610 ps that the ring stop takes. With 610 ps outside, the ingress has
+       193.3 ps inside, and release 1.1 used 273.9 ps. The shares would hide
+       68 ps at the ingress and 45 ps at the egress.
+     - High
+     - The limits and constraints keep 610 ps and 420 ps outside as
+       absolute delays, 73% and 50% of the period. The budgets are 193.3 ps
+       for the ingress and ``s_axis_tready`` and 383.3 ps for the egress and
+       ``m_axis_tready``.
+     -
+     - Run r14 (port slack at placement), run r16 (sign-off constraints and
+       port slack)
+   * - The XOR forward budget credits the SRAM clock advance once on a path
+       from one SRAM to another. The read bank launches at -40 + 240 =
+       200 ps, and the result bank, also 40 ps early, needs its data by
+       833.3 - 40 - 55 - 30 = 708.3 ps. That leaves 508.3 ps, not 548.3 ps,
+       and release 1.0's budget was 612.5 ps, not 652.5 ps.
+     - High
+     - The budget is 508.3 ps less the spread of the banks' advances, and
+       retuning the advance is no lever for this path. Release 1.0's budget
+       table is corrected.
+     -
+     - Runs r14 and r16 (XOR forward slack at placement and at sign-off),
+       the corrected table in *Neversink-GCE engine specification*
+       (Internal paths)
+   * - ``m_axis_tready`` used about 426 ps in release 1.1, not the 300 ps
+       that the plan assumed. The integration notes give +78.2 ps against
+       487.5 ps without the port driver, and the BUFx4 driver costs about
+       17 ps, so the path is about 43 ps short of 383.3 ps.
+     - Medium
+     - The tree takes SLVT cells and follows the output register. If it is
+       still short, the egress output becomes a two-entry buffer, so that
+       ``m_axis_tready`` drives only the pointer and valid flops, as an RTL
+       change with its reason.
+     -
+     - Run r16 (``m_axis_tready`` slack at sign-off)
+   * - The drop-in promise leaves the chip less than its share of the drop.
+       Each rail already adds up to 3.00% with the chip's share at
+       100.4 mA. At 77 to 80 mW the chip's unchanged grid drops 9 to 14%
+       more, while the block drops more as well.
+     - Medium
+     - The drop-in promise covers the outline, the pins and the feed points
+       only. The integration notes give the grade's current on each rail
+       and the chip's share at that current, and ask for the chip's grid to
+       be checked again. M6 has room if the block's grid must be
+       strengthened.
+     -
+     - Run r16 (sign-off ir), the table in *Integration notes* (Release
+       2.0: the 1,200 MHz grade) at the grade's current
+   * - The locked goals accepted one round unit, with which the throughput
+       goals always fail. R = 1 gives 1000 / (40 x 0.8333) = 30.0 AND gates
+       a microsecond, against 59.9.
+     - Low
+     - ``round_units_built`` is held at 2.
+     -
+     - Run r16 (goals check)
+
+The following were worked through and found sound:
+
+- the register to register budget of 803.3 ps
+- the issue path, which keeps about +42 ps against 708.3 ps
+- the egress outputs, which keep about +39 ps against 383.3 ps
+- ``s_axis_tready``, about 21 ps short, which is already among the plan's
+  short paths
+- the SLVT cap of about 14,900 cells
+- the window of 5% of the period (41.7 ps) for the skew at the port
+  registers
+- scan shift, whose budget does not change
+- the throughput goals, which give 60.0 AND gates and 240.0 labels a
+  microsecond with two round units
+
+The times of CI and of ``make signoff`` for the grade were not worked out,
+because the run records keep no time for each step.

@@ -391,3 +391,131 @@ evaluator can learn the offset. From release 1.1 a breach of ordering rule
 b ends in ``ERR_CORRECTION_ORDER`` rather than a possible stall, so a driver
 can tell it from a slow engine. A breach of rule c can still stall the
 engine until reset.
+
+Release 2.0: the 1,200 MHz grade
+================================
+
+Release 2.0 is release 1.1 laid out afresh for a ``clk`` of 1,200 MHz. Its
+function, interface, reset, scan ports and host rules are those of release
+1.1. The figures measured above on the layouts of releases 1.0 and 1.1,
+such as the insertion delay, the port figures, the scan chain lengths and
+the slack in Caveats, do not carry over to the grade.
+
+Placing the grade
+-----------------
+
+The grade drops into the chip floorplan in place of release 1.1. Its
+outline (232.848 by 167.67 um), its pins with their layers, positions and
+order, and its VDD and VSS feed points are release 1.1's, so Placing the
+block above holds for it unchanged, orientations included. The grade's
+sign-off holds the pins, the pin order and the outline against release
+1.1's final layout. The promise covers the outline, the pins and the feed
+points, not the chip's share of the drop, which Power below gives at the
+grade's current.
+
+Clock
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - ``clk``, 0.8333 ns (1,200 MHz)
+     - 0
+     - 0
+     - Normal operation
+   * - ``shift``
+     - ``scan_clk``, 5.0 ns (200 MHz)
+     - 1
+     - 1
+     - Scan shift
+
+``clk`` is the memory fabric's command clock on cards with LPDDR5X-9600,
+and both streams run on it, so the grade needs no clock crossing. The
+grade's clock tree is its own, and its timing models carry its own clock
+tree path of ``clk``. Balance the chip's tree to that path as for release
+1.1 (Port budgets).
+
+Port budgets
+------------
+
+The delays outside the block are release 1.1's, kept in picoseconds, so
+they take a larger share of the shorter period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Ports
+     - Mode
+     - Outside, max and min
+     - Inside the block
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser`` in, ``s_axis_tready`` out
+     - ``func``
+     - 610 ps (73%) and 0
+     - 193.3 ps
+   * - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tuser`` out
+     - ``func``
+     - 420 ps (50%) and 0
+     - 383.3 ps
+   * - ``scan_in``, ``scan_out`` and every functional port
+     - ``shift``
+     - 1,000 ps and 0
+     - 3,970 ps
+   * - ``rst_n``
+     - both
+     - asynchronous
+     - One period to the synchronizer, no hold check
+
+The port figures of release 1.1 above do not apply to the grade. Take them
+from the grade's own timing models, which ``make check-views`` holds to its
+routed design.
+
+Power
+-----
+
+Cell power scales with the clock, and the grade uses more SLVT cells, so
+the plan's estimate for the grade at the workload is 77 to 80 mW against
+release 1.1's 70.3 mW, 9 to 14% more current on each rail. Every figure in
+the table below is that estimate, scaled from release 1.1's sign-off, and
+stands until the grade's sign-off (run r16) gives its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Current, plan's estimate
+     - Block's drop, plan's estimate
+     - Left to the chip, plan's estimate
+   * - VDD
+     - 110 to 114 mA
+     - 2.56 to 2.66% (17.9 to 18.6 mV)
+     - 0.34 to 0.44% (2.4 to 3.1 mV)
+   * - VSS
+     - 110 to 114 mA
+     - 2.11 to 2.20% (14.8 to 15.4 mV)
+     - 0.80 to 0.89% (5.6 to 6.2 mV)
+
+On the same estimate the mean feed point carries 4.6 to 4.8 mA, and the
+largest 7.0 to 7.3 mA on VDD at (50, 50) um and 8.7 to 9.0 mA on VSS at
+(30, 70) um. A chip grid that uses the whole of release 1.1's share would
+drop 0.72 to 0.75% on VDD and 1.17 to 1.22% on VSS at these currents, more
+than the grade leaves. The chip's grid therefore has to be checked again
+for the grade, at the grade's currents and against its share of the 3%.
+
+Views
+-----
+
+``make g1200-views`` writes the same views as Views above, under the same
+names, into ``build/g1200/views/`` from the grade's final database, each
+corner in a session of its own. ``make g1200-signoff`` reads them back with
+the checks of Views above, so the grade's abstract is held to release 1.1's
+die size and every pin to its edge and layer. Every figure that rests on
+the SRAMs' typical view is an estimate, as in Caveats.

@@ -750,7 +750,9 @@ Internal paths
 --------------
 
 The SRAMs' clock advance moves 40 ps at the slow corner from every path into
-an SRAM to every path out of one.
+an SRAM to every path out of one. A path from one SRAM to another pays it at
+the SRAM that captures and gets it back at the SRAM that launches, so it
+gains nothing.
 
 .. list-table::
    :header-rows: 1
@@ -775,14 +777,18 @@ an SRAM to every path out of one.
      - 907.5 ps
      - About 12 XOR levels and the loop mux, under the 5% derate
    * - XOR forward, bank read to result bank
-     - 652.5 ps
-     - 907.5 + 40 less 240 ps derated macro clock to output and 55 ps
-       derated setup, for the bypass select, the XOR and the wire. The read
-       data pins lie up to 84 um from the sequencer band.
+     - 612.5 ps
+     - 907.5 less 240 ps derated macro clock to output and 55 ps derated
+       setup, for the bypass select, the XOR and the wire. The read data
+       pins lie up to 84 um from the sequencer band.
    * - Issue, instruction register to bank address
      - 812.5 ps
      - 907.5 - 40 less 55 ps derated macro setup, for clock to output,
        scoreboard, conflict and stall logic
+
+This table first gave the XOR forward path 652.5 ps. That figure credited
+the clock advance once, to the read bank, and left out that the result bank
+is clocked as early, so the path has 40 ps less than it showed.
 
 Two of these paths are fixed by the architecture. The XOR forward path
 (address compare, select and XOR) must fit in one cycle, and the four-cycle
@@ -941,3 +947,265 @@ held 834. The 26 new flops go in as eleven pairs and four single flops, one
 segment on each of chains 1 to 15, at the register nearest to the segment.
 Every chain then holds 834 or 835 flops. Each single flop brings an inverter
 of its own, so no chain changes the polarity of its scan output.
+
+Release 2.0: the 1,200 MHz grade
+================================
+
+On cards with LPDDR5X-9600 the memory fabric's command clock runs at
+1,200 MHz, and release 2.0 runs the engine on that clock, so the engine
+still needs no clock crossing. Release 2.0 is the RTL of release 1.1, with
+``eco/correction_order.patch`` applied, laid out afresh at a period of
+0.8333 ns. An engine then garbles 60 million AND gates a second, or expands
+240 million labels a second, 12.5% more than at 1,066.7 MHz. Releases 1.0
+and 1.1 do not change, and ``make`` still rebuilds both.
+
+What stays and what changes
+---------------------------
+
+The function, the cycle counts and the interface are those of release 1.1.
+The testbench, the reference model, the AES vectors and the correction order
+patch are locked, so the grade must pass release 1.1's testbench as it
+stands. Every target of the specification except the clock still holds, at
+the same corners, uncertainties, threshold voltage cap, layer stack, grid
+track limit, drop limit and cycle counts. ``ROUND_UNITS`` stays at 2,
+because one round unit would halve the throughput.
+
+The grade takes release 1.1's place in the chip. The die (232.848 by
+167.67 um), the pins with their layers, positions and order, and the feed
+points are those of release 1.1. The grade's sign-off configuration
+(``signoff/gce_engine_1200.toml``) takes release 1.1's final layout as its
+frozen start and holds the pins, the pin order and the outline to it. The
+modes, the clocks, the 16 scan chains and the pin edges are unchanged.
+
+The period of ``clk`` changes, and with it the whole layout. The grade runs
+from synthesis at 0.8333 ns through floorplan, placement, clock tree,
+routing, the timing ECO stage, GDS and views in ``build/g1200``, with the
+``g1200-`` steps of ``make`` and ``make g1200-signoff``. It is a new layout,
+not an ECO, and keeps no cell of release 1.1's placement. Its limits are
+``signoff/gce_engine_1200.limits.toml``.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+   * - ``clk``
+     - 0.8333 ns (1,200 MHz)
+     - ``func``
+   * - ``scan_clk``
+     - 5.0 ns (200 MHz)
+     - ``shift``
+
+The delays outside the block stay at release 1.1's values in picoseconds
+and are not scaled with the period, because the ring stop and the fabric's
+wires do not get faster with the clock. At 833.3 ps they take 73% and 50%
+of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 14 14 28
+
+   * - Ports
+     - Mode
+     - Outside, max
+     - Outside, min
+     - Inside the block
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser`` in, ``s_axis_tready`` out
+     - ``func``
+     - 610 ps (73%)
+     - 0
+     - 833.3 - 610 - 30 = 193.3 ps
+   * - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tuser`` out
+     - ``func``
+     - 420 ps (50%)
+     - 0
+     - 833.3 - 420 - 30 = 383.3 ps
+   * - ``scan_in``, ``scan_out`` and every functional port
+     - ``shift``
+     - 1,000 ps (20%)
+     - 0
+     - 5,000 - 1,000 - 30 = 3,970 ps
+   * - ``rst_n``
+     - both
+     - 0
+     - 0
+     - One period to the synchronizer, no hold check
+
+Budgets
+-------
+
+A register to register path has 833.3 - 30 = 803.3 ps. The other budgets
+follow as in Timing budgets. The SRAMs' derated clock to output (240 ps) and
+setup (55 ps) do not scale with the period. The clock advance of 40 ps
+serves the SRAMs' hold, which does not depend on the period either, so it
+stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Path
+     - Budget
+     - Derivation
+   * - Hash loop stage, register to register
+     - 803.3 ps
+     - 833.3 less 30 ps of setup uncertainty
+   * - Ingress inputs, pin to first register
+     - 193.3 ps
+     - The port table above
+   * - ``s_axis_tready``, register to pin
+     - 193.3 ps
+     - The port table above
+   * - Egress outputs, register to pin
+     - 383.3 ps
+     - The port table above
+   * - ``m_axis_tready`` to the output register enables
+     - 383.3 ps
+     - The port table above
+   * - XOR forward, bank read to result bank
+     - 508.3 ps less the spread of the banks' clock advances
+     - 803.3 less 240 ps derated macro clock to output and 55 ps derated
+       setup
+   * - Issue, instruction register to bank address
+     - 708.3 ps
+     - 803.3 - 40 less 55 ps derated macro setup
+   * - Scan shift, any path
+     - 3,970 ps
+     - Unchanged
+
+The XOR forward path gets nothing from the advance, since its read bank and
+its result bank are both clocked early. Where the result bank is clocked
+further ahead than the read bank, the difference comes off the 508.3 ps,
+and retuning the advance does not help. Release 1.1's tree put the SRAM
+clocks 30.4 to 49.8 ps ahead of their drivers at the slow corner (run
+route9), so the spread can cost up to 19.4 ps.
+
+Paths short of their budget
+---------------------------
+
+Four paths used more in release 1.1 than the grade allows them. The figures
+come from release 1.1's sign-off (run r13) and its port figures in
+*Integration notes* (Port budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path
+     - Used in release 1.1
+     - Budget
+     - Short by
+   * - Ingress inputs
+     - 273.9 ps, the design's worst path
+     - 193.3 ps
+     - about 80 ps
+   * - ``s_axis_tready``
+     - about 214 ps
+     - 193.3 ps
+     - about 21 ps
+   * - ``m_axis_tready``, with the BUFx4 driver
+     - about 426 ps
+     - 383.3 ps
+     - about 43 ps
+   * - XOR forward
+     - at most 588.9 ps
+     - 508.3 ps less the spread
+     - up to about 80 ps
+
+The fixes planned for them are physical:
+
+- Every ingress input feeds one register with no logic in front, so only
+  placement and the clock can close it. Each input register is placed at
+  its own pin with its port buffer beside it, and the clock tree reaches
+  these registers near the mean arrival from which the port budget counts.
+  The pins do not move.
+- The ``s_axis_tready`` register and its port buffer are placed at its pin
+  in the same way.
+- The ``m_axis_tready`` buffer tree is built of SLVT cells and follows the
+  output register, which runs along the east pins. If the path is still
+  short, the egress output becomes a two-entry buffer. ``m_axis_tready``
+  then drives only the buffer's pointer and valid flops, and the data
+  leaves through a select of two registers. That is an RTL change under the
+  rule in RTL changes below.
+- The architecture fixes the XOR forward path at one cycle. Its bypass
+  select, its XOR and the up to 84 um of wire from the read data pins to the
+  sequencer band take SLVT cells first, and the clock tree keeps the banks'
+  advances close to each other.
+
+The other paths keep room, from the same figures. The issue path keeps
+about +42 ps, the egress outputs about +39 ps, and scan shift kept +3.56 ns
+in release 1.1. The hash loop's worst path was not recorded in release 1.1,
+and the four cycles of a two-round pass leave its S-box logic and loop mux
+close to the period.
+
+Threshold voltage
+-----------------
+
+The cap of 32% allows about 14,900 SLVT cells in a layout of about 46,500
+cells. Release 1.1 used 2,039, 4.41% (run r13). SLVT cells go first to the
+XOR forward path and the hash loop, then to the issue path, the
+``m_axis_tready`` tree and the port registers. Hold does not depend on the
+period, but SLVT cells are also faster at the fast corner, so hold repair
+grows where they sit.
+
+Power and drop
+--------------
+
+At the workload release 1.1 draws 70.3 mW, 44.3 mW in the cells and 26 mW
+of macro power from the memory table (run r13). Cell power scales with the
+clock to about 49.8 mW, and the added SLVT cells leak more, so the plan's
+estimate for the grade is 77 to 80 mW. That is 110 to 114 mA on each rail,
+9 to 14% more current than release 1.1. The static drop rises about in
+step, from 2.34% to about 2.6% on VDD at tile buffer 1 and from 1.93% to
+about 2.1 to 2.2% on VSS, inside the 3% of the specification.
+
+If the block's grid has to be strengthened, only M6 has room. M5 already
+takes 28.3% of its tracks, and its next width would take 35.6%, while M6
+takes 22.3% (Power grid). The chip's share of the drop at the grade's
+current is given in *Integration notes* (Release 2.0: the 1,200 MHz grade).
+
+RTL changes
+-----------
+
+The grade keeps release 1.1's function, and the locked testbench must pass
+on it unchanged. The RTL changes only for a path that placement, sizing,
+threshold voltage and the floorplan were seen not to close, and a run
+record must name that path with its slack. The change is a patch of its
+own, applied after the correction order patch, and the frozen RTL and that
+patch stay as they are. Two such changes are foreseen. A pre-decode stage
+in front of issue adds a cycle of instruction latency and leaves the issue
+rate and the AND latency unchanged. The two-entry egress output is the
+fallback for ``m_axis_tready``.
+
+Runs
+----
+
+The grade's measured figures will come from these runs. Until then the
+grade's power and drop above are the plan's estimates, and so is every
+slack that this section works out from release 1.1's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Records
+   * - r14
+     - Trial placement of the grade, with the slack of each path group at
+       placement
+   * - r15
+     - Correlation of the flow's timing with sign-off on a routed layout
+   * - r16
+     - Sign-off of the grade
+   * - r17
+     - Release 2.0, a clean build and the release run
+
+Release 2.0 is the grade at ``SIGNOFF PASS``, from a clean ``make signoff``
+that also rebuilds and signs off releases 1.0 and 1.1, and a clean release
+run.

@@ -10,9 +10,15 @@ KIT := build/kit
 # folder of its own. The targets g1200-NAME run NAME for that grade.
 GRADE ?= 1066
 ifeq ($(GRADE),1200)
-GRADE_DIR := build/g1200
+GRADE_DIR ?= build/g1200
 BUILD := $(GRADE_DIR)/flow
 FLOW_CONFIG := flow/config_1200.mk
+# The timing ECO keeps less in hand at the ingress, whose inputs leave a
+# window of a few ps between setup at SS and hold at FF, and gives the port
+# registers SLVT flops first
+ECO_SETUP_MARGIN := 2.0
+ECO_HOLD_MARGIN := 3.0
+ECO_PRE_REPAIR_TCL := flow/port_registers_vt.tcl
 VIEWS := $(GRADE_DIR)/views
 DFT_DIR := $(GRADE_DIR)/dft
 else ifeq ($(GRADE),1066)
@@ -97,6 +103,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Path groups
 .PHONY: path-groups
 
+.PHONY: signoff-layouts signoff-1066
 .PHONY: all stack synth floorplan place check-place place-defs equiv-synth equiv-place flow-ci equivalence-ci cts route eco gds picture views signoff signoff-quick clock-report clean
 
 all: place
@@ -224,10 +231,11 @@ FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(v
 eco: route
 	$(MAKE) --no-print-directory $(ECO_OUT)
 
-$(ECO_OUT): $(ECO_IN) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(ECO_OUT): $(ECO_IN) flow/eco.tcl $(ECO_PRE_REPAIR_TCL) $(SDC_FUNC) $(SDC_SHIFT)
 	ECO_IN=$(ECO_IN) ECO_OUT=$@ ECO_SDC_FUNC=$(SDC_FUNC) ECO_SDC_SHIFT=$(SDC_SHIFT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	ECO_LIBS_SLOW="$(CORNER_LIBS_slow)" ECO_LIBS_FAST="$(CORNER_LIBS_fast)" ECO_MACRO_LIBS=$(words $(MACRO_LIBS)) \
-	DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
+	DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PRE_REPAIR_TCL=$(ECO_PRE_REPAIR_TCL) \
 		$(LAYOUT_SESSION) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -30 $(LOGS)/5_4_eco.log; exit 1)
 	grep -A1 -E '^eco: |worst slack|^tns' $(LOGS)/5_4_eco.log
 	cp $@ $(RESULTS)/5_route.odb
@@ -269,7 +277,16 @@ SIGNOFF_OUT := build/signoff/full
 FINAL_LEFS := $(TECH_LEF) $(sort $(wildcard $(KIT_SOURCE)/lef/asap7sc7p5t_28_*_1x_220121a.lef)) \
 	$(foreach name,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(KIT_SOURCE)/lef/$(name).lef)
 
-signoff: views place-defs
+# The three layouts are built two at a time, releases 1.0 and 1.1 in one
+# line and the grade in the other, then signed off side by side. Each
+# sign-off runs in full and make fails when any of them fails.
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-layouts
+	$(MAKE) --no-print-directory -k -j3 signoff-1066 eco1-signoff g1200-signoff
+
+signoff-layouts: views place-defs eco1-views eco1-synth g1200-layout
+
+signoff-1066: views place-defs
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k scan-sim reset-sim check-floorplan check-feed-points || status=1; \
@@ -277,8 +294,6 @@ signoff: views place-defs
 		CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_SPEF_slow=$(VIEWS)/$(DESIGN)_slow.spef \
 		CLOCK_SPEF_fast=$(VIEWS)/$(DESIGN)_fast.spef || status=1; \
 	scripts/check_grid_tracks.tcl --def $(RESULTS)/6_final.def $(foreach lef,$(FINAL_LEFS),--lef $(lef)) || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	$(MAKE) --no-print-directory g1200-signoff || status=1; \
 	exit $$status
 
 signoff-quick:

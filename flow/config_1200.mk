@@ -6,3 +6,19 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export SDC_FILE = $(PROJECT_DIR)/constraints/gce_engine_1200_func.sdc
+
+# Port registers
+# The ingress inputs have 193.3 ps inside the block, less about 45 ps that the
+# 5% derates take from the tree's latency between the reference register and
+# the port register, so each ingress register and the s_axis_tready register
+# sit at their pins with a port buffer beside them.
+export PORT_REGISTER_INSET = 1.5
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers_place.tcl
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
+
+# Clock tree
+# Hold repair keeps 3 ps in hand rather than 10: the ingress inputs leave a
+# window of a few ps between setup at SS and hold at FF (run r14), and the
+# timing ECO aims 3 ps over the check on extracted parasitics.
+export HOLD_SLACK_MARGIN = 3

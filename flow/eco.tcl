@@ -47,6 +47,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # sign-off's by up to 0.7 ps (route6). The setup margin covers the second.
 set setup_margin 5.0
 set hold_margin 8.0
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# Run the layout's own changes ahead of the repair, if it has any
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+    source $::env(ECO_PRE_REPAIR_TCL)
+}
 remove_fillers
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]

@@ -7,7 +7,7 @@ G1200_VIEWS := $(G1200)/views
 G1200_SIGNOFF_OUT := build/signoff/g1200
 G1200_STEPS := synth floorplan place check-place place-defs equiv-synth equiv-place cts route eco gds views clock-report
 
-.PHONY: g1200-src g1200-signoff g1200-checks g1200-flow-ci g1200-equivalence-ci $(addprefix g1200-,$(G1200_STEPS))
+.PHONY: g1200-src g1200-layout g1200-signoff g1200-checks g1200-flow-ci g1200-equivalence-ci $(addprefix g1200-,$(G1200_STEPS))
 
 # Design file of the grade: release 1.1's, at the grade's period
 g1200-src: $(G1200_DESIGN)
@@ -29,9 +29,13 @@ g1200-flow-ci:
 g1200-equivalence-ci:
 	$(MAKE) --no-print-directory GRADE=1200 equivalence-ci
 
-# Sign-off of the grade, then the own scripts on its layout
-g1200-signoff: g1200-src
+# Layout and views of the grade
+g1200-layout: g1200-src
 	$(MAKE) --no-print-directory GRADE=1200 views place-defs
+
+# Sign-off of the grade, then the own scripts on its layout. The frozen
+# check reads release 1.1's final layout.
+g1200-signoff: g1200-layout eco1-gds
 	status=0; \
 	signoff run signoff/$(DESIGN)_1200.toml --out $(G1200_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory g1200-checks || status=1; \

@@ -15,10 +15,13 @@ BUILD := $(GRADE_DIR)/flow
 FLOW_CONFIG := flow/config_1200.mk
 # The timing ECO keeps less in hand at the ingress, whose inputs leave a
 # window of a few ps between setup at SS and hold at FF, and gives the port
-# registers SLVT flops first
+# registers SLVT flops and hold repair the delay cells of every threshold
+# first
 ECO_SETUP_MARGIN := 2.0
 ECO_HOLD_MARGIN := 3.0
-ECO_PRE_REPAIR_TCL := flow/port_registers_vt.tcl
+ECO_PRE_REPAIR_TCL := flow/eco_1200.tcl
+ECO_POST_REPAIR_TCL := flow/eco_1200_hold.tcl
+ECO_TUNE := 1
 VIEWS := $(GRADE_DIR)/views
 DFT_DIR := $(GRADE_DIR)/dft
 else ifeq ($(GRADE),1066)
@@ -229,15 +232,57 @@ ECO_OUT := $(RESULTS)/5_4_eco.odb
 FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
 eco: route
-	$(MAKE) --no-print-directory $(ECO_OUT)
+	$(MAKE) --no-print-directory $(ECO_OUT) $(if $(ECO_TUNE),$(TUNE_OUT))
 
-$(ECO_OUT): $(ECO_IN) flow/eco.tcl $(ECO_PRE_REPAIR_TCL) $(SDC_FUNC) $(SDC_SHIFT)
+$(ECO_OUT): $(ECO_IN) flow/eco.tcl $(ECO_PRE_REPAIR_TCL) $(ECO_POST_REPAIR_TCL) $(if $(ECO_POST_REPAIR_TCL),$(ECO_HOOKS)) $(SDC_FUNC) $(SDC_SHIFT)
 	ECO_IN=$(ECO_IN) ECO_OUT=$@ ECO_SDC_FUNC=$(SDC_FUNC) ECO_SDC_SHIFT=$(SDC_SHIFT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	ECO_LIBS_SLOW="$(CORNER_LIBS_slow)" ECO_LIBS_FAST="$(CORNER_LIBS_fast)" ECO_MACRO_LIBS=$(words $(MACRO_LIBS)) \
 	DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PRE_REPAIR_TCL=$(ECO_PRE_REPAIR_TCL) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PRE_REPAIR_TCL=$(ECO_PRE_REPAIR_TCL) ECO_POST_REPAIR_TCL=$(ECO_POST_REPAIR_TCL) ECO_HOOKS=$(ECO_HOOKS) \
 		$(LAYOUT_SESSION) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -30 $(LOGS)/5_4_eco.log; exit 1)
 	grep -A1 -E '^eco: |worst slack|^tns' $(LOGS)/5_4_eco.log
+	cp $@ $(RESULTS)/5_route.odb
+
+# Ingress tuning after the timing ECO: thresholds of the cells on the ingress
+# input paths, chosen on OpenROAD's extraction and OpenSTA's timing at each
+# corner in a session of its own, as sign-off reads them, in two rounds. The
+# swaps keep every footprint, so the routing stands.
+TUNE_DIR := $(BUILD)/tune
+TUNE_OUT := $(RESULTS)/5_5_tune.odb
+TUNE_SETUP_AIM := 1.0
+TUNE_HOLD_AIM := 1.0
+TUNE_LEFS = $(FINAL_LEFS)
+EXTRACTION_SESSION = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+TIMING_SESSION = sta -no_splash -threads $(NUM_CORES) -exit
+TUNE_ROUNDS := 1 2
+
+$(TUNE_OUT): $(ECO_OUT) flow/extract_spef.tcl flow/ingress_tune.tcl flow/ingress_tune.py flow/apply_swaps.tcl $(SDC_FUNC)
+	rm -rf $(TUNE_DIR)
+	mkdir -p $(TUNE_DIR)
+	DEF_DB=$(ECO_OUT) DEF_OUT=$(TUNE_DIR)/eco.def $(LAYOUT_SESSION) flow/write_def.tcl > $(TUNE_DIR)/write_def.log 2>&1
+	NETLIST_DB=$(ECO_OUT) NETLIST_OUT=$(TUNE_DIR)/eco.v DROP_PORTS= \
+		$(LAYOUT_SESSION) flow/write_netlist.tcl > $(TUNE_DIR)/write_netlist.log 2>&1
+	SPEF_LEFS="$(TUNE_LEFS)" SPEF_DEF=$(TUNE_DIR)/eco.def SPEF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	SPEF_OUT=$(TUNE_DIR)/eco.spef $(EXTRACTION_SESSION) flow/extract_spef.tcl > $(TUNE_DIR)/extract.log 2>&1 \
+		|| (tail -20 $(TUNE_DIR)/extract.log; exit 1)
+	touch $(TUNE_DIR)/swaps.txt
+	for round in $(TUNE_ROUNDS) check; do \
+		for corner in slow fast; do \
+			TUNE_CORNER=$$corner TUNE_LIBS="$$(test $$corner = slow && echo '$(CORNER_LIBS_slow)' || echo '$(CORNER_LIBS_fast)')" \
+			TUNE_NETLIST=$(TUNE_DIR)/eco.v TUNE_DESIGN=$(DESIGN) TUNE_SPEF=$(TUNE_DIR)/eco.spef TUNE_SDC=$(SDC_FUNC) \
+			TUNE_SWAPS=$(TUNE_DIR)/swaps.txt TUNE_OUT=$(TUNE_DIR)/$${round}_$$corner.txt \
+				$(TIMING_SESSION) flow/ingress_tune.tcl > $(TUNE_DIR)/$${round}_$$corner.log 2>&1 \
+				|| (tail -20 $(TUNE_DIR)/$${round}_$$corner.log; exit 1) || exit 1; \
+			grep '^worst slack' $(TUNE_DIR)/$${round}_$$corner.log; \
+		done; \
+		$(CHECK_PYTHON) flow/ingress_tune.py --slow $(TUNE_DIR)/$${round}_slow.txt --fast $(TUNE_DIR)/$${round}_fast.txt \
+			--setup-aim $(TUNE_SETUP_AIM) --hold-aim $(TUNE_HOLD_AIM) \
+			--swaps $(TUNE_DIR)/$$(test $$round = check && echo unused || echo swaps).txt > $(TUNE_DIR)/$${round}_choice.log || exit 1; \
+		tail -1 $(TUNE_DIR)/$${round}_choice.log; \
+	done
+	SWAPS_DB=$(ECO_OUT) SWAPS_FILE=$(TUNE_DIR)/swaps.txt SWAPS_OUT=$@ \
+		$(LAYOUT_SESSION) flow/apply_swaps.tcl > $(TUNE_DIR)/apply.log 2>&1 || (tail -20 $(TUNE_DIR)/apply.log; exit 1)
+	grep '^swaps:' $(TUNE_DIR)/apply.log
 	cp $@ $(RESULTS)/5_route.odb
 
 # Final database, DEF and GDS merged from it, and the own layer check

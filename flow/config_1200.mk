@@ -22,3 +22,6 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 # window of a few ps between setup at SS and hold at FF (run r14), and the
 # timing ECO aims 3 ps over the check on extracted parasitics.
 export HOLD_SLACK_MARGIN = 3
+# Delay cells in every threshold, for finer steps and, in SLVT, less setup
+# lost at SS for each ps of hold gained at FF
+export HOLD_DELAY_CELLS = $(foreach size,1 2 3 4,$(foreach flavor,R L SL,HB$(size)xp67_ASAP7_75t_$(flavor)))

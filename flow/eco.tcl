@@ -62,6 +62,11 @@ remove_fillers
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
 
+# Run the layout's own changes after the repair, if it has any
+if {[info exists ::env(ECO_POST_REPAIR_TCL)] && $::env(ECO_POST_REPAIR_TCL) ne ""} {
+    source $::env(ECO_POST_REPAIR_TCL)
+}
+
 # Fill the rows again and tie every new cell to the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect

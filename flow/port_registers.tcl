@@ -4,6 +4,9 @@
 # row level with its pin just inside the core's west edge, so that global
 # placement builds the rest of the ingress around them. The port buffers are
 # inserted after this hook and are placed beside them after global placement.
+# The registers take the SLVT flop of their size here, whose setup time at the
+# slow corner is about 15 ps under the RVT flop's. Sizing may set them back
+# before the tree, and the timing ECO gives them SLVT again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -61,6 +64,9 @@ foreach bterm [$block getBTerms] {
     $register setLocation $register_x $y
     $register setOrient [expr {$row % 2 ? "MX" : "R0"}]
     $register setPlacementStatus FIRM
+    set master [[$register getMaster] getName]
+    regsub {_ASAP7_75t_[A-Z]+$} $master {_ASAP7_75t_SL} fast_master
+    $register swapMaster [[ord::get_db] findMaster $fast_master]
     lappend ::port_registers [list $name [$register getName]]
 }
 puts "port registers: [llength $::port_registers] placed at their pins"

@@ -7,14 +7,18 @@ foreach lib $::env(GROUPS_LIBS) {
     read_liberty $lib
 }
 read_db $::env(GROUPS_DB)
+
+# Read parasitics ahead of the constraints: the port delays count from the
+# register nearest the mean clock arrival, which the parasitics decide
 set ::clock_tree_built $::env(GROUPS_TREE)
-read_sdc $::env(GROUPS_SDC)
-source $::env(GROUPS_RC)
-set_wire_rc -clock -layer M5
 if {[info exists ::env(GROUPS_SPEF)] && $::env(GROUPS_SPEF) ne ""} {
     read_spef $::env(GROUPS_SPEF)
+    read_sdc $::env(GROUPS_SDC)
     set parasitics "extracted"
 } else {
+    read_sdc $::env(GROUPS_SDC)
+    source $::env(GROUPS_RC)
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set parasitics "estimated"
 }

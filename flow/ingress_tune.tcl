@@ -1,0 +1,76 @@
+# Ingress threshold options at one corner
+
+# Time the routed design at one corner as sign-off does (parasitics read
+# ahead of the constraints), with the threshold swaps of TUNE_SWAPS applied,
+# and write for each ingress register its slack (setup at the slow corner,
+# hold at the fast one) and the change that each other threshold of a cell on
+# its input path would make to it.
+foreach lib $::env(TUNE_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(TUNE_NETLIST)
+link_design $::env(TUNE_DESIGN)
+read_spef $::env(TUNE_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(TUNE_SDC)
+set property [expr {$::env(TUNE_CORNER) eq "slow" ? "slack_max" : "slack_min"}]
+
+# Apply the swaps chosen so far
+set applied 0
+if {[file exists $::env(TUNE_SWAPS)]} {
+    set handle [open $::env(TUNE_SWAPS)]
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] != 2} continue
+        lassign $line name master
+        replace_cell [get_cells $name] [get_lib_cells */$master]
+        incr applied
+    }
+    close $handle
+}
+puts "ingress tune: $::env(TUNE_CORNER) corner, $applied swaps applied"
+
+# Cells between a register's D pin and its port
+proc input_path_cells {register} {
+    set cells {}
+    set pin [get_pins [get_full_name $register]/D]
+    while {1} {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} break
+        lappend cells $cell
+        set pin [get_pins [get_full_name $cell]/A]
+    }
+    return $cells
+}
+
+proc other_thresholds {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavor]} {
+        return {}
+    }
+    return [lmap other {SL L R} {expr {$other eq $flavor ? [continue] : "$stem$other"}}]
+}
+
+set out [open $::env(TUNE_OUT) w]
+set count 0
+foreach register [get_cells u_ingress.beat_*] {
+    if {![regexp {^SDF} [get_property $register ref_name]]} continue
+    set pin [get_pins [get_full_name $register]/D]
+    set base [get_property $pin $property]
+    puts $out "base [get_full_name $register] $base"
+    foreach cell [concat [list $register] [input_path_cells $register]] {
+        set master [get_property $cell ref_name]
+        foreach other [other_thresholds $master] {
+            replace_cell $cell [get_lib_cells */$other]
+            set changed [get_property $pin $property]
+            replace_cell $cell [get_lib_cells */$master]
+            puts $out "option [get_full_name $register] [get_full_name $cell] $other [expr {$changed - $base}]"
+        }
+    }
+    incr count
+}
+close $out
+report_worst_slack -max
+report_worst_slack -min
+puts "ingress tune: $count registers written to $::env(TUNE_OUT)"

@@ -104,7 +104,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 # Path groups
-.PHONY: path-groups
+.PHONY: path-groups path-groups-final
 
 .PHONY: signoff-layouts signoff-1066
 .PHONY: all stack synth floorplan place check-place place-defs equiv-synth equiv-place flow-ci equivalence-ci cts route eco gds picture views signoff signoff-quick clock-report clean
@@ -372,6 +372,20 @@ path-groups:
 		$(LAYOUT_SESSION) scripts/path_groups.tcl > $(GROUPS_OUT:.txt=.log) 2>&1 \
 		|| (tail -20 $(GROUPS_OUT:.txt=.log); exit 1)
 	grep -E '^path group|^tns' $(GROUPS_OUT:.txt=.log)
+
+# The same groups on the final layout as sign-off reads it: OpenROAD's
+# extraction and OpenSTA (run r15)
+GROUPS_FINAL := $(BUILD)/path_groups_final
+path-groups-final:
+	mkdir -p $(GROUPS_FINAL)
+	SPEF_LEFS="$(TUNE_LEFS)" SPEF_DEF=$(RESULTS)/6_final.def SPEF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	SPEF_OUT=$(GROUPS_FINAL)/final.spef $(EXTRACTION_SESSION) flow/extract_spef.tcl > $(GROUPS_FINAL)/extract.log 2>&1 \
+		|| (tail -20 $(GROUPS_FINAL)/extract.log; exit 1)
+	GROUPS_NETLIST=$(RESULTS)/6_final.v GROUPS_SDC=$(SDC_FUNC) GROUPS_LIBS="$(CORNER_LIBS_slow)" \
+	GROUPS_TREE=1 GROUPS_SPEF=$(GROUPS_FINAL)/final.spef GROUPS_OUT=$(GROUPS_FINAL)/paths_slow.txt \
+		$(TIMING_SESSION) scripts/path_groups.tcl > $(GROUPS_FINAL)/paths_slow.log 2>&1 \
+		|| (tail -20 $(GROUPS_FINAL)/paths_slow.log; exit 1)
+	grep -E '^path group|^tns' $(GROUPS_FINAL)/paths_slow.log
 
 clean:
 	rm -rf $(BUILD) $(KIT) build/eco1 build/g1200

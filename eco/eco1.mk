@@ -11,7 +11,7 @@ ECO1_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/eco1
 ECO1_VIEWS := build/views_eco1
 ECO1_SIGNOFF_OUT := build/signoff/eco1
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-signoff eco1-checks picture
+.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-signoff eco1-checks
 
 # Changed RTL, model, testbench and design file: a copy of the release's, with
 # the patch, and the design file's paths pointed at the copy
@@ -98,10 +98,3 @@ eco1-checks:
 		CLOCK_SPEF_slow=$(ECO1_VIEWS)/$(DESIGN)_slow.spef CLOCK_SPEF_fast=$(ECO1_VIEWS)/$(DESIGN)_fast.spef || status=1; \
 	scripts/check_grid_tracks.tcl --def $(ECO1_RESULTS)/6_final.def $(foreach lef,$(FINAL_LEFS),--lef $(lef)) || status=1; \
 	exit $$status
-
-# Picture of the release 1.1 placement for the README: macros named, cells by unit
-picture: eco1-gds
-	$(MAKE) --no-print-directory doc/layout.png
-
-doc/layout.png: $(ECO1_RESULTS)/6_final.def scripts/layout_picture.py
-	$(CHECK_PYTHON) scripts/layout_picture.py $< $@ --width 800 $(foreach lef,$(FINAL_LEFS),--lef $(lef))

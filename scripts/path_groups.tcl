@@ -1,12 +1,19 @@
 # Path group report
 
-# Inputs: GROUPS_DB (database), GROUPS_SDC, GROUPS_LIBS (one corner's Liberty),
+# Inputs: GROUPS_DB (database) or GROUPS_NETLIST (netlist, for a timer
+# without the database), GROUPS_SDC, GROUPS_LIBS (one corner's Liberty),
 # GROUPS_RC (wire values), GROUPS_SPEF (optional; otherwise placement
 # estimates), GROUPS_TREE (1 once the clock tree is built), GROUPS_OUT (paths)
 foreach lib $::env(GROUPS_LIBS) {
     read_liberty $lib
 }
-read_db $::env(GROUPS_DB)
+if {[info exists ::env(GROUPS_NETLIST)] && $::env(GROUPS_NETLIST) ne ""} {
+    read_verilog $::env(GROUPS_NETLIST)
+    link_design gce_engine
+    set ::env(GROUPS_DB) $::env(GROUPS_NETLIST)
+} else {
+    read_db $::env(GROUPS_DB)
+}
 
 # Read parasitics ahead of the constraints: the port delays count from the
 # register nearest the mean clock arrival, which the parasitics decide

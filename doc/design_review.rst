@@ -291,6 +291,15 @@ engine specification*, Release 2.0: the 1,200 MHz grade).
      -
      - Run r16 (goals check)
 
+The covering runs gave these results. The constraints keep 610 ps and
+420 ps outside, and sign-off's sdc check passed on them (run r16). The
+ingress inputs had +4.7 ps at placement before the first change and +1.0 ps
+on the final layout, and the XOR forward path +51.0 ps and +46.6 ps (runs
+r14 and r16). ``m_axis_tready`` kept +23.2 ps without SLVT work or an RTL
+change. The grade draws 108.0 mA a rail and drops 2.51% on VDD and 2.08% on
+VSS, and the integration notes give the chip 0.49% and 0.92% at that
+current. The goals check passed with two round units (run r16).
+
 The following were worked through and found sound:
 
 - the register to register budget of 803.3 ps

@@ -481,34 +481,31 @@ routed design.
 Power
 -----
 
-Cell power scales with the clock, and the grade uses more SLVT cells, so
-the plan's estimate for the grade at the workload is 77 to 80 mW against
-release 1.1's 70.3 mW, 9 to 14% more current on each rail. Every figure in
-the table below is that estimate, scaled from release 1.1's sign-off, and
-stands until the grade's sign-off (run r16) gives its own.
+The grade draws 75.6 mW at the workload in its sign-off (run r16), against
+release 1.1's 70.3 mW, which is 108.0 mA on each rail at 0.7 V, 7.6% more
+current than release 1.1's 100.4 mA. The plan had estimated 77 to 80 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Current, plan's estimate
-     - Block's drop, plan's estimate
-     - Left to the chip, plan's estimate
+     - Current
+     - Block's drop
+     - Left to the chip
    * - VDD
-     - 110 to 114 mA
-     - 2.56 to 2.66% (17.9 to 18.6 mV)
-     - 0.34 to 0.44% (2.4 to 3.1 mV)
+     - 108.0 mA
+     - 2.51% (17.6 mV)
+     - 0.49% (3.4 mV)
    * - VSS
-     - 110 to 114 mA
-     - 2.11 to 2.20% (14.8 to 15.4 mV)
-     - 0.80 to 0.89% (5.6 to 6.2 mV)
+     - 108.0 mA
+     - 2.08% (14.5 mV)
+     - 0.92% (6.5 mV)
 
-On the same estimate the mean feed point carries 4.6 to 4.8 mA, and the
-largest 7.0 to 7.3 mA on VDD at (50, 50) um and 8.7 to 9.0 mA on VSS at
-(30, 70) um. A chip grid that uses the whole of release 1.1's share would
-drop 0.72 to 0.75% on VDD and 1.17 to 1.22% on VSS at these currents, more
-than the grade leaves. The chip's grid therefore has to be checked again
-for the grade, at the grade's currents and against its share of the 3%.
+A chip grid that uses the whole of release 1.1's share (VDD 0.66%, VSS
+1.07% at 100.4 mA) drops 0.71% on VDD and 1.15% on VSS at the grade's
+current, more than the grade leaves it. The chip's grid therefore has to be
+checked again for the grade, at 108.0 mA a rail and against the shares in
+the table.
 
 Views
 -----

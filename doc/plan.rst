@@ -1183,12 +1183,72 @@ in front of issue adds a cycle of instruction latency and leaves the issue
 rate and the AND latency unchanged. The two-entry egress output is the
 fallback for ``m_axis_tready``.
 
+Results
+-------
+
+The grade closed without an RTL change: placement, sizing, threshold
+voltage and the floorplan closed every path, so neither the pre-decode stage
+nor the two-entry egress output was needed. The table gives the worst path
+of each group at slow corner in mode func, first at detailed placement with
+release 1.1's settings (trial 1 of run r14, ideal clocks, before the first
+change), then on the grade's final layout as sign-off reads it (OpenROAD's
+extraction and OpenSTA, ``make GRADE=1200 path-groups-final``, run r16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget
+     - At placement, before the first change
+     - Final layout
+   * - Ingress inputs
+     - 193.3 ps
+     - +4.7 ps
+     - +1.0 ps
+   * - ``s_axis_tready``
+     - 193.3 ps
+     - +76.0 ps
+     - +61.5 ps
+   * - Egress outputs
+     - 383.3 ps
+     - +107.2 ps
+     - +115.5 ps
+   * - ``m_axis_tready``
+     - 383.3 ps
+     - +113.0 ps
+     - +23.2 ps
+   * - XOR forward
+     - 508.3 ps less the spread
+     - +51.0 ps
+     - +46.6 ps
+   * - Hash loop
+     - 803.3 ps
+     - +62.9 ps
+     - +34.6 ps
+   * - Issue
+     - 708.3 ps
+     - +158.8 ps
+     - +127.7 ps
+
+Three of the four paths that release 1.1's figures put short came out with
+room. The release 1.1 figures bounded them from above, and the grade's
+synthesis at 833.3 ps mapped their logic faster. The ingress inputs were the
+binding path, as planned. With the registers at their pins the data path
+fits easily at SS, but the 5% derates on about 440 ps of clock latency take
+about 59 ps from setup at SS and 33 ps from hold at FF, because the input
+delay counts from the reference register's clock and the ingress registers
+sit behind their clock gate. The window between setup at SS and hold at FF
+is a few ps for each register. The timing ECO closes it with SLVT port
+registers, delay cells of every threshold and a last stage that swaps
+thresholds on the ingress input paths as sign-off reads them (run r14).
+
+SLVT cells make up 4.04% of the standard cells (1,913 of 47,357), well
+under the cap. The grade draws 75.6 mW at the workload, under the plan's
+estimate, and drops 2.51% (17.6 mV) on VDD and 2.08% (14.5 mV) on VSS
+(run r16), so the grid of release 1.1 stands unchanged.
+
 Runs
 ----
-
-The grade's measured figures will come from these runs. Until then the
-grade's power and drop above are the plan's estimates, and so is every
-slack that this section works out from release 1.1's figures.
 
 .. list-table::
    :header-rows: 1
@@ -1198,7 +1258,7 @@ slack that this section works out from release 1.1's figures.
      - Records
    * - r14
      - Trial placement of the grade, with the slack of each path group at
-       placement
+       placement, and the trials of the timing ECO
    * - r15
      - Correlation of the flow's timing with sign-off on a routed layout
    * - r16

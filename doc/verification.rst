@@ -421,11 +421,32 @@ entries of ``signoff/gce_engine_eco1.toml``.
 The bench takes about 20.5 s on the changed sources, against 13 s before,
 mostly for the two walks of 65,000 labels to the wrap.
 
+Release 2.0: the 1,200 MHz grade
+================================
+
+The grade runs release 1.1's sources and the locked testbench unchanged, so
+its design, bench, coverage and mutant checks are release 1.1's, run by
+``signoff/gce_engine_1200.toml`` with the grade's period in its design file.
+At the grade's period the bench gives one AND gate every 20 cycles (60.0 a
+microsecond) and a label every 5 (240.0 a microsecond).
+
+The grade's configuration plants release 1.1's faults that apply to a
+fresh layout: the ten bench faults on release 1.1's sources, and the own
+checks' faults on the grade's layout and views, among them the floorplan
+check, which runs on the grade's placed DEF. Its frozen check holds pins,
+pin order and outline to release 1.1's final DEF. Every own check above
+runs on the grade's layout by ``make g1200-signoff`` (run r16).
+
+The ingress tuning stage of the grade's flow (``flow/ingress_tune.tcl``,
+``flow/ingress_tune.py``) is a step of the flow, not a check, and sign-off
+judges its result. Its last reading of the tuned layout gave +1.0 ps of setup
+and +3.3 ps of hold, where sign-off read +1.7 ps and +3.6 ps.
+
 Known gaps
 ==========
 
 - Mutant 14 survives, and mutant 9 survives at a release, for the reasons
-  given under Coverage and mutants.
+  given under Coverage and mutants, in every configuration.
 - The bench does not test that rule c stays undetected, because a stall
   cannot be told from a slow engine at the ports. That a reset clears C
   cannot be told from the configuration clearing it, since every session

@@ -158,3 +158,23 @@ of each run is in the file that the first column names.
      - 0
      - 40,278 synthesized, 46,506 placed (273 added)
      - 8,366.8
+   * - `r14 <r14_g1200_placement.rst>`_
+     - 32f0026 (1,200 MHz grade, trial 4's settings)
+     - timing ECO at 833.3 ps (trials 1 to 4), detailed placement (trials 1 and 2)
+     - +2.7 (flow, trial 4)
+     - 0
+     - +2.2 (flow, trial 4)
+     - not read
+     - not read
+     - 40,648 synthesized
+     - n/a
+   * - `r15 <r15_correlation.rst>`_
+     - 1dada68 (release 1.1's layout)
+     - correlation of the flow's setup timing with sign-off, SS, func
+     - +23.6 (sign-off), +6.6 (router's extraction)
+     - 0
+     - not compared
+     - n/a
+     - n/a
+     - n/a
+     - n/a

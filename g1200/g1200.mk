@@ -30,7 +30,7 @@ g1200-equivalence-ci:
 	$(MAKE) --no-print-directory GRADE=1200 equivalence-ci
 
 # Layout and views of the grade
-g1200-layout: g1200-src
+g1200-layout: g1200-src stack
 	$(MAKE) --no-print-directory GRADE=1200 views place-defs
 
 # Sign-off of the grade, then the own scripts on its layout. The frozen

@@ -7,7 +7,8 @@ The RTL is frozen at commit c72b25d. At freeze the design synthesizes to
 um, from the 52% starting utilization at 1.40:1. A later RTL change needs a
 reason from a report, a review or a failing test. Release 1.1 changes the RTL only
 through ``eco/correction_order.patch``, applied to a copy, and its layout is
-an ECO on release 1.0's (run r12).
+an ECO on release 1.0's (run r12). Release 2.0 lays out release 1.1's
+sources afresh at 1,200 MHz (runs r14 to r17).
 
 Each row is a run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derate and 30 ps setup uncertainty, read from the flow's
@@ -159,15 +160,27 @@ of each run is in the file that the first column names.
      - 40,278 synthesized, 46,506 placed (273 added)
      - 8,366.8
    * - `r14 <r14_g1200_placement.rst>`_
-     - 32f0026 (1,200 MHz grade, trial 4's settings)
-     - timing ECO at 833.3 ps (trials 1 to 4), detailed placement (trials 1 and 2)
-     - +2.7 (flow, trial 4)
+     - 32f0026 to 408a347 (1,200 MHz grade, trials 1 to 6)
+     - detailed placement (trials 1 and 2), timing ECO at 833.3 ps (trials 1
+       to 6), sign-off of slack (trials 1, 4, 5 and 6)
+     - +4.7 at placement (trial 1); -1.2 (sign-off, trial 6 before tuning)
      - 0
-     - +2.2 (flow, trial 4)
+     - +3.6 (sign-off, trial 6 before tuning)
      - not read
      - not read
-     - 40,648 synthesized
+     - 40,637 to 40,648 synthesized
      - n/a
+   * - `r16 <r16_g1200_signoff.rst>`_
+     - 408a347 (1,200 MHz grade)
+     - whole sign-off and own checks of the grade, every check passed but the
+       record row, then the record run
+     - +1.7 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 14 edges over the adjusted capacity, none short of tracks
+     - 0
+     - 40,637 synthesized, 47,357 placed
+     - 8,358.2
    * - `r15 <r15_correlation.rst>`_
      - 1dada68 (release 1.1's layout)
      - correlation of the flow's setup timing with sign-off, SS, func

@@ -24,8 +24,10 @@ grade::
   ERROR record       0 of 1 items passed
     error run: runs/signoff.csv has no row for gce_engine_1200: run once with --record, and commit it
 
-The frozen check held pins, pin order and outline to release 1.1's final
-DEF. The goals gave two round units, an AND latency of 27 + 36 = 63 against
+The record run (run g1200_rec, excerpt in ``r16_signoff_excerpt.txt``) gave
+``SIGNOFF PASS gce_engine_1200: 30 passed; not applicable: antenna, rebuilt,
+levels, record`` with the same figures, and wrote the grade's row. The
+frozen check held pins, pin order and outline to release 1.1's final DEF. The goals gave two round units, an AND latency of 27 + 36 = 63 against
 64, a dependent XOR on the next cycle, 60.0 AND gates and 240.0 labels a
 microsecond, and a die of 39,042 um2.
 
@@ -142,6 +144,8 @@ read-back (the LEF has release 1.1's die, 559 pin bits on their edges and
 layers and every feed point, and the timing models agree with the routed
 design within 2 ps at SS and FF) and the grid tracks.
 
-Not run here: the release bars (run r17). Mutant 14 survives in the grade
+A second build of the grade from synthesis, in a folder of its own, gave the
+same tuning readings and the same 16 swaps, so the flow repeats at its fixed
+thread count. Not run here: the release bars (run r17). Mutant 14 survives in the grade
 as in release 1.1 (93.3% of the mutants by the design's own testbench, 100%
 of the control mutants).

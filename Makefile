@@ -91,8 +91,10 @@ EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
 EQUIV_STAGE ?= 3_place
 EQUIV_WALL ?= 1800
 
-# The stock flow, on the reduced platform, with the synthesized netlist taken as done
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow, on the reduced platform, with the synthesized netlist taken
+# as done. Its steps run one at a time: under make -j its floorplan step
+# stops on a file that another step writes.
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(BUILD) \
 	PLATFORM_DIR=$(CURDIR)/$(PLATFORM_DIR) \

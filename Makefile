@@ -325,11 +325,12 @@ FINAL_LEFS := $(TECH_LEF) $(sort $(wildcard $(KIT_SOURCE)/lef/asap7sc7p5t_28_*_1
 	$(foreach name,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(KIT_SOURCE)/lef/$(name).lef)
 
 # The three layouts are built two at a time, releases 1.0 and 1.1 in one
-# line and the grade in the other, then signed off side by side. Each
+# line and the grade in the other, then signed off two at a time, the grade
+# first. Three sign-offs at once ran out of the machine's 47 GB. Each
 # sign-off runs in full and make fails when any of them fails.
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-layouts
-	$(MAKE) --no-print-directory -k -j3 signoff-1066 eco1-signoff g1200-signoff
+	$(MAKE) --no-print-directory -k -j2 g1200-signoff eco1-signoff signoff-1066
 
 signoff-layouts: views place-defs eco1-views eco1-synth g1200-layout
 

@@ -191,3 +191,14 @@ of each run is in the file that the first column names.
      - n/a
      - n/a
      - n/a
+   * - `r17 <r17_release20.rst>`_
+     - 17e573d (release 2.0)
+     - clean build of the three releases, release run of the grade, SIGNOFF
+       PASS
+     - +1.7 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 14 edges over the adjusted capacity, none short of tracks
+     - 0
+     - 40,637 synthesized, 47,357 placed
+     - 8,358.2

@@ -347,19 +347,24 @@ signoff-1066: views place-defs
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/quick
 
-# Skew and insertion delay at registers and macro clock pins, corner by corner
+# Skew and insertion delay at registers and macro clock pins, corner by
+# corner, the tree's buffers and clock gates by unit, and the ingress
+# registers' signed offsets; the aims CLOCK_AIM_*_slow and _fast, where a
+# configuration sets them, fail the report when missed
 CLOCK_REPORT_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_REPORT_DIR ?= $(BUILD)
 clock-report:
-	$(foreach corner,slow fast,$(call clock_report,$(corner)))
+	status=0; \
+	$(foreach corner,slow fast,$(call clock_report,$(corner))) \
+	exit $$status
 
 define clock_report
 CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_SDC=$(SDC_FUNC) CLOCK_CORNER=$(1) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
-	CLOCK_LIBS="$(CORNER_LIBS_$(1))" CLOCK_SPEF=$(CLOCK_SPEF_$(1)) \
-	$(LAYOUT_SESSION) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_report_$(1).log 2>&1 \
-	|| (grep '^clock report:' $(CLOCK_REPORT_DIR)/clock_report_$(1).log; tail -5 $(CLOCK_REPORT_DIR)/clock_report_$(1).log; exit 1)
-	grep '^clock report:' $(CLOCK_REPORT_DIR)/clock_report_$(1).log
-
+	CLOCK_LIBS="$(CORNER_LIBS_$(1))" CLOCK_SPEF=$(CLOCK_SPEF_$(1)) CLOCK_TABLE=$(CLOCK_REPORT_DIR)/clock_registers_$(1).tsv \
+	CLOCK_AIM_MEAN="$(CLOCK_AIM_MEAN_$(1))" CLOCK_AIM_SKEW="$(CLOCK_AIM_SKEW_$(1))" \
+	CLOCK_AIM_PORT_OFFSET="$(CLOCK_AIM_PORT_OFFSET_$(1))" CLOCK_AIM_SRAM_ADVANCE="$(CLOCK_AIM_SRAM_ADVANCE_$(1))" \
+	$(LAYOUT_SESSION) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_report_$(1).log 2>&1 || status=1; \
+	grep '^clock report:' $(CLOCK_REPORT_DIR)/clock_report_$(1).log || status=1;
 endef
 
 # Worst path of each path group at one corner, on a placed or routed

@@ -248,11 +248,13 @@ $(ECO_OUT): $(ECO_IN) flow/eco.tcl $(ECO_PRE_REPAIR_TCL) $(ECO_POST_REPAIR_TCL) 
 # Ingress tuning after the timing ECO: thresholds of the cells on the ingress
 # input paths, chosen on OpenROAD's extraction and OpenSTA's timing at each
 # corner in a session of its own, as sign-off reads them, in two rounds. The
-# swaps keep every footprint, so the routing stands.
+# swaps keep every footprint, so the routing stands. The ingress registers'
+# worst setup and hold are then read with the swaps in both modes at SS, TT
+# and FF.
 TUNE_DIR := $(BUILD)/tune
 TUNE_OUT := $(RESULTS)/5_5_tune.odb
-TUNE_SETUP_AIM := 1.0
-TUNE_HOLD_AIM := 1.0
+TUNE_SETUP_AIM ?= 1.0
+TUNE_HOLD_AIM ?= 1.0
 TUNE_LEFS = $(FINAL_LEFS)
 EXTRACTION_SESSION = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 TIMING_SESSION = sta -no_splash -threads $(NUM_CORES) -exit
@@ -281,6 +283,16 @@ $(TUNE_OUT): $(ECO_OUT) flow/extract_spef.tcl flow/ingress_tune.tcl flow/ingress
 			--setup-aim $(TUNE_SETUP_AIM) --hold-aim $(TUNE_HOLD_AIM) \
 			--swaps $(TUNE_DIR)/$$(test $$round = check && echo unused || echo swaps).txt > $(TUNE_DIR)/$${round}_choice.log || exit 1; \
 		tail -1 $(TUNE_DIR)/$${round}_choice.log; \
+	done
+	for mode in func shift; do \
+		for corner in slow typical fast; do \
+			TUNE_READING=$$mode TUNE_CORNER=$$corner TUNE_LIBS="$$(case $$corner in slow) echo '$(CORNER_LIBS_slow)';; fast) echo '$(CORNER_LIBS_fast)';; *) echo '$(CORNER_LIBS_typical)';; esac)" \
+			TUNE_NETLIST=$(TUNE_DIR)/eco.v TUNE_DESIGN=$(DESIGN) TUNE_SPEF=$(TUNE_DIR)/eco.spef \
+			TUNE_SDC=$$(test $$mode = func && echo $(SDC_FUNC) || echo $(SDC_SHIFT)) TUNE_SWAPS=$(TUNE_DIR)/swaps.txt TUNE_OUT=/dev/null \
+				$(TIMING_SESSION) flow/ingress_tune.tcl > $(TUNE_DIR)/reading_$${mode}_$$corner.log 2>&1 \
+				|| (tail -20 $(TUNE_DIR)/reading_$${mode}_$$corner.log; exit 1) || exit 1; \
+			grep '^ingress reading:' $(TUNE_DIR)/reading_$${mode}_$$corner.log || exit 1; \
+		done; \
 	done
 	SWAPS_DB=$(ECO_OUT) SWAPS_FILE=$(TUNE_DIR)/swaps.txt SWAPS_OUT=$@ \
 		$(LAYOUT_SESSION) flow/apply_swaps.tcl > $(TUNE_DIR)/apply.log 2>&1 || (tail -20 $(TUNE_DIR)/apply.log; exit 1)

@@ -52,6 +52,33 @@ proc other_thresholds {master} {
     return [lmap other {SL L R} {expr {$other eq $flavor ? [continue] : "$stem$other"}}]
 }
 
+# A reading alone: the worst setup and hold slack over the ingress registers'
+# data pins in this session's mode and corner, with the swaps applied
+if {[info exists ::env(TUNE_READING)] && $::env(TUNE_READING) ne ""} {
+    set worst_setup inf
+    set worst_hold inf
+    set count 0
+    foreach register [get_cells u_ingress.beat_*] {
+        if {![regexp {^SDF} [get_property $register ref_name]]} continue
+        set pin [get_pins [get_full_name $register]/D]
+        foreach {property name} {slack_max worst_setup slack_min worst_hold} {
+            set value [get_property $pin $property]
+            if {[string is double -strict $value] && abs($value) < 1e6} {
+                set $name [expr {min([set $name], $value)}]
+            }
+        }
+        incr count
+    }
+    if {$count == 0 || $worst_setup == inf || $worst_hold == inf} {
+        error "ingress tune: no ingress register with a timed data pin"
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    puts [format "ingress reading: %s %s, %d registers, worst setup %s ps, worst hold %s ps" \
+        $::env(TUNE_READING) $::env(TUNE_CORNER) $count $worst_setup $worst_hold]
+    exit 0
+}
+
 set out [open $::env(TUNE_OUT) w]
 set count 0
 foreach register [get_cells u_ingress.beat_*] {

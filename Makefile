@@ -246,8 +246,9 @@ $(ECO_OUT): $(ECO_IN) flow/eco.tcl $(ECO_PRE_REPAIR_TCL) $(ECO_POST_REPAIR_TCL) 
 	cp $@ $(RESULTS)/5_route.odb
 
 # Ingress tuning after the timing ECO: thresholds of the cells on the ingress
-# input paths, chosen on OpenROAD's extraction and OpenSTA's timing at each
-# corner in a session of its own, as sign-off reads them, in two rounds. The
+# input paths, chosen on OpenROAD's extraction and OpenSTA's timing at SS, TT
+# and FF, each corner in a session of its own as sign-off reads them, for
+# setup and hold at every corner, in two rounds. The
 # swaps keep every footprint, so the routing stands. The ingress registers'
 # worst setup and hold are then read with the swaps in both modes at SS, TT
 # and FF.
@@ -271,15 +272,16 @@ $(TUNE_OUT): $(ECO_OUT) flow/extract_spef.tcl flow/ingress_tune.tcl flow/ingress
 		|| (tail -20 $(TUNE_DIR)/extract.log; exit 1)
 	touch $(TUNE_DIR)/swaps.txt
 	for round in $(TUNE_ROUNDS) check; do \
-		for corner in slow fast; do \
-			TUNE_CORNER=$$corner TUNE_LIBS="$$(test $$corner = slow && echo '$(CORNER_LIBS_slow)' || echo '$(CORNER_LIBS_fast)')" \
+		for corner in slow typical fast; do \
+			TUNE_CORNER=$$corner TUNE_LIBS="$$(case $$corner in slow) echo '$(CORNER_LIBS_slow)';; fast) echo '$(CORNER_LIBS_fast)';; *) echo '$(CORNER_LIBS_typical)';; esac)" \
 			TUNE_NETLIST=$(TUNE_DIR)/eco.v TUNE_DESIGN=$(DESIGN) TUNE_SPEF=$(TUNE_DIR)/eco.spef TUNE_SDC=$(SDC_FUNC) \
 			TUNE_SWAPS=$(TUNE_DIR)/swaps.txt TUNE_OUT=$(TUNE_DIR)/$${round}_$$corner.txt \
 				$(TIMING_SESSION) flow/ingress_tune.tcl > $(TUNE_DIR)/$${round}_$$corner.log 2>&1 \
 				|| (tail -20 $(TUNE_DIR)/$${round}_$$corner.log; exit 1) || exit 1; \
 			grep '^worst slack' $(TUNE_DIR)/$${round}_$$corner.log; \
 		done; \
-		$(CHECK_PYTHON) flow/ingress_tune.py --slow $(TUNE_DIR)/$${round}_slow.txt --fast $(TUNE_DIR)/$${round}_fast.txt \
+		$(CHECK_PYTHON) flow/ingress_tune.py --slow $(TUNE_DIR)/$${round}_slow.txt --typical $(TUNE_DIR)/$${round}_typical.txt \
+			--fast $(TUNE_DIR)/$${round}_fast.txt \
 			--setup-aim $(TUNE_SETUP_AIM) --hold-aim $(TUNE_HOLD_AIM) \
 			--swaps $(TUNE_DIR)/$$(test $$round = check && echo unused || echo swaps).txt > $(TUNE_DIR)/$${round}_choice.log || exit 1; \
 		tail -1 $(TUNE_DIR)/$${round}_choice.log; \

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Ingress threshold choice from the options at both corners"""
+"""Ingress threshold choice from the options at the three corners"""
 
 import argparse
 import itertools
 import sys
+
+CORNERS = ("slow", "typical", "fast")
 
 
 def read_table(path):
@@ -14,11 +16,11 @@ def read_table(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "base":
-                base[words[1]] = float(words[2])
-            elif words[0] == "option":
-                register, cell, master, change = words[1], words[2], words[3], float(words[4])
-                options.setdefault(register, {}).setdefault(cell, {})[master] = change
+            if words[0] == "base" and len(words) == 4:
+                base[words[1]] = (float(words[2]), float(words[3]))
+            elif words[0] == "option" and len(words) == 6:
+                register, cell, master = words[1], words[2], words[3]
+                options.setdefault(register, {}).setdefault(cell, {})[master] = (float(words[4]), float(words[5]))
             else:
                 sys.exit(f"ingress tune: unread line in {path}: {line.strip()}")
     return base, options
@@ -26,47 +28,51 @@ def read_table(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--slow", required=True, help="options at the slow corner (setup)")
-    parser.add_argument("--fast", required=True, help="options at the fast corner (hold)")
+    for corner in CORNERS:
+        parser.add_argument(f"--{corner}", required=True, help=f"options at the {corner} corner")
     parser.add_argument("--setup-aim", type=float, required=True)
     parser.add_argument("--hold-aim", type=float, required=True)
     parser.add_argument("--swaps", required=True, help="swaps so far, extended in place")
     options = parser.parse_args()
 
-    setup, slow_options = read_table(options.slow)
-    hold, fast_options = read_table(options.fast)
-    if set(setup) != set(hold) or not setup:
-        sys.exit("ingress tune: the two corners list different registers")
+    tables = {corner: read_table(getattr(options, corner)) for corner in CORNERS}
+    registers = set(tables["slow"][0])
+    if not registers or any(set(tables[corner][0]) != registers for corner in CORNERS):
+        sys.exit("ingress tune: the corners list different registers, or none")
 
     chosen = []
     short = 0
-    for register in sorted(setup):
-        slack_setup, slack_hold = setup[register], hold[register]
-        if slack_setup >= options.setup_aim and slack_hold >= options.hold_aim:
+    for register in sorted(registers):
+        setups = [tables[corner][0][register][0] for corner in CORNERS]
+        holds = [tables[corner][0][register][1] for corner in CORNERS]
+        if min(setups) >= options.setup_aim and min(holds) >= options.hold_aim:
             continue
 
-        # Every choice of one threshold or none for each cell on the path
-        cells = sorted(slow_options.get(register, {}))
-        choices = [[None] + sorted(slow_options[register][cell]) for cell in cells]
+        # Every choice of one threshold or none for each cell on the path,
+        # its setup and hold at each corner
+        cells = sorted(tables["slow"][1].get(register, {}))
+        choices = [[None] + sorted(tables["slow"][1][register][cell]) for cell in cells]
         best = None
         for combination in itertools.product(*choices):
-            new_setup, new_hold = slack_setup, slack_hold
+            new_setups, new_holds = list(setups), list(holds)
             swaps = []
             for cell, master in zip(cells, combination):
                 if master is None:
                     continue
-                new_setup += slow_options[register][cell][master]
-                new_hold += fast_options[register][cell][master]
+                for index, corner in enumerate(CORNERS):
+                    change_setup, change_hold = tables[corner][1][register][cell][master]
+                    new_setups[index] += change_setup
+                    new_holds[index] += change_hold
                 swaps.append((cell, master))
-            margin = min(new_setup - options.setup_aim, new_hold - options.hold_aim)
+            margin = min(min(new_setups) - options.setup_aim, min(new_holds) - options.hold_aim)
             key = (margin >= 0, -len(swaps) if margin >= 0 else 0, margin)
             if best is None or key > best[0]:
-                best = (key, swaps, new_setup, new_hold)
+                best = (key, swaps, min(new_setups), min(new_holds))
         key, swaps, new_setup, new_hold = best
         if not key[0]:
             short += 1
         chosen.extend(swaps)
-        print(f"ingress tune: {register} setup {slack_setup:.1f} hold {slack_hold:.1f} ps, "
+        print(f"ingress tune: {register} setup {min(setups):.1f} hold {min(holds):.1f} ps, "
               f"{len(swaps)} swaps, expected {new_setup:.1f} and {new_hold:.1f} ps"
               f"{'' if key[0] else ', short of the aims'}")
 

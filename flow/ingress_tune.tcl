@@ -2,9 +2,8 @@
 
 # Time the routed design at one corner as sign-off does (parasitics read
 # ahead of the constraints), with the threshold swaps of TUNE_SWAPS applied,
-# and write for each ingress register its slack (setup at the slow corner,
-# hold at the fast one) and the change that each other threshold of a cell on
-# its input path would make to it.
+# and write for each ingress register its setup and hold slack and the change
+# that each other threshold of a cell on its input path would make to them.
 foreach lib $::env(TUNE_LIBS) {
     read_liberty $lib
 }
@@ -13,7 +12,6 @@ link_design $::env(TUNE_DESIGN)
 read_spef $::env(TUNE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TUNE_SDC)
-set property [expr {$::env(TUNE_CORNER) eq "slow" ? "slack_max" : "slack_min"}]
 
 # Apply the swaps chosen so far
 set applied 0
@@ -84,15 +82,17 @@ set count 0
 foreach register [get_cells u_ingress.beat_*] {
     if {![regexp {^SDF} [get_property $register ref_name]]} continue
     set pin [get_pins [get_full_name $register]/D]
-    set base [get_property $pin $property]
-    puts $out "base [get_full_name $register] $base"
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    puts $out "base [get_full_name $register] $setup $hold"
     foreach cell [concat [list $register] [input_path_cells $register]] {
         set master [get_property $cell ref_name]
         foreach other [other_thresholds $master] {
             replace_cell $cell [get_lib_cells */$other]
-            set changed [get_property $pin $property]
+            set changed_setup [get_property $pin slack_max]
+            set changed_hold [get_property $pin slack_min]
             replace_cell $cell [get_lib_cells */$master]
-            puts $out "option [get_full_name $register] [get_full_name $cell] $other [expr {$changed - $base}]"
+            puts $out "option [get_full_name $register] [get_full_name $cell] $other [expr {$changed_setup - $setup}] [expr {$changed_hold - $hold}]"
         }
     }
     incr count

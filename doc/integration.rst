@@ -66,10 +66,15 @@ chip's tracks. Use R0 unless the chip shifts its track grid at the block.
 Power
 =====
 
-At the testbench's sustained workload the block draws 44.3 mW at the typical
-corner. For the drop analysis sign-off adds the macro power that the
-specification gives (3 mW for each label bank and 2 mW for each other SRAM,
-26 mW in all), so the grid carries 70.3 mW, 100.4 mA on each rail at 0.7 V.
+At the testbench's sustained workload release 1.1 draws 70.3 mW at the
+typical corner in sign-off's power figures (run r13): 1.9 mW in the clock
+tree, 4.3 mW in the registers, 4.9 mW in the other cells, and 59.2 mW in the
+SRAMs. The SRAMs' figure is their own Liberty power at the workload, 33.2 mW,
+plus the memory-table power that the specification adds for them (3 mW for
+each label bank and 2 mW for each other SRAM, 26 mW in all). Leakage, 1.5 mW,
+is counted within these groups; 1.4 mW of it is the SRAMs'. The cells
+therefore draw 11.1 mW and the SRAMs 59.2 mW, and the grid carries 70.3 mW,
+100.4 mA on each rail at 0.7 V.
 That is 4.2 mA for each of the 24 feed points of a net on average. The
 largest are 6.4 mA on VDD at (50, 50) um and 7.9 mA on VSS at (30, 70) um,
 beside the tile buffers, from sign-off's current map.

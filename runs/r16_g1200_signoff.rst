@@ -116,8 +116,13 @@ Layout and power
      - 4.41%
      - 4.04% (1,913 cells)
    * - Power at the workload
-     - 70.3 mW
-     - 75.6 mW (63.2 mW macro, 1.5 mW leakage)
+     - 70.3 mW: clock 1.9, sequential 4.3, combinational 4.9, macro 59.2
+       (33.2 mW of the SRAMs' own and 26 mW of the memory table); leakage
+       1.5 mW
+     - 75.6 mW: clock 2.1, sequential 4.8, combinational 5.4, macro 63.2
+       (the SRAMs' own Liberty power at the workload, 37.2 mW, and the
+       specification's 26 mW of memory-table power added to them); leakage
+       1.5 mW, included in those groups, of which 1.4 mW is the SRAMs'
    * - Static drop, VDD and VSS
      - 2.34%, 1.93%
      - 2.51% (17.6 mV), 2.08% (14.5 mV)

@@ -109,20 +109,38 @@ foreach entry $::sram_clock_pins {
             lassign [[$driver getInst] getLocation] driver_x driver_y
         }
         if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $reach && $net ne $root} continue
+        if {$net eq $root && [info exists ::env(SRAM_CLOCK_SKIP_ROOT)]} continue
         [$buffer findITerm A] connect $net
-        estimate_parasitics -placement
-        set arrival [get_property $pin arrival_max_rise]
-        set miss [expr {abs($arrival - $target)}]
-        if {$best eq "NULL" || $miss < $best_error} {
-            set best $net
-            set best_error $miss
-            set best_arrival $arrival
+        # Each buffer cell of SRAM_CLOCK_BUFFERS, where given, or the one
+        set masters [list $buffer_master]
+        if {[info exists ::env(SRAM_CLOCK_BUFFERS)]} {
+            set masters {}
+            foreach name $::env(SRAM_CLOCK_BUFFERS) {
+                lappend masters [[ord::get_db] findMaster $name]
+            }
+        }
+        foreach master $masters {
+            if {[$buffer getMaster] ne $master} {
+                $buffer swapMaster $master
+            }
+            estimate_parasitics -placement
+            set arrival [get_property $pin arrival_max_rise]
+            set miss [expr {abs($arrival - $target)}]
+            if {$best eq "NULL" || $miss < $best_error} {
+                set best $net
+                set best_master $master
+                set best_error $miss
+                set best_arrival $arrival
+            }
         }
         [$buffer findITerm A] disconnect
     }
+    if {[$buffer getMaster] ne $best_master} {
+        $buffer swapMaster $best_master
+    }
     [$buffer findITerm A] connect $best
-    puts [format "clock tree: %s/%s through %s from %s, arrival %.1f ps for an aim of %.1f ps" \
-        $inst_name $pin_name [$buffer getName] [$best getName] $best_arrival $target]
+    puts [format "clock tree: %s/%s through %s (%s) from %s, arrival %.1f ps for an aim of %.1f ps" \
+        $inst_name $pin_name [$buffer getName] [$best_master getName] [$best getName] $best_arrival $target]
 }
 
 # Restitch the scan chains in the order of the built tree, ahead of hold repair

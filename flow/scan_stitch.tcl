@@ -117,7 +117,7 @@ proc measure_branch {net gate} {
         if {[string match SDFH* $master] && $pin eq "CLK"} {
             lappend leaves $inst
             dict set ::scan_leaf $inst [list [$net getName] $gate]
-        } elseif {[string match BUF* $master]} {
+        } elseif {[regexp {^(BUF|HB)} $master]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} { lappend children [list $output $gate branch] }
         } elseif {[string match ICG* $master] && $pin eq "CLK"} {
@@ -383,7 +383,7 @@ if {!$tree_order} {
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
+        if {[regexp {^(BUF|HB)} $master]} {
             set iterm [$inst findITerm A]
         } elseif {[string match ICG* $master]} {
             set iterm [$inst findITerm CLK]

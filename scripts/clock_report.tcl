@@ -335,6 +335,15 @@ foreach pin [concat $register_pins $macro_pins] {
     }
 }
 puts [format "clock report: %s largest clock pin slew %.1f ps" $corner $worst_slew]
+set worst_gate_slew 0.0
+foreach pin [get_pins -quiet -hierarchical */CLK -filter "direction == input"] {
+    if {![regexp {^ICG} [get_property [get_property $pin instance] ref_name]]} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+        set worst_gate_slew [expr {max($worst_gate_slew, $slew)}]
+    }
+}
+puts [format "clock report: %s largest clock gate clock pin slew %.1f ps" $corner $worst_gate_slew]
 
 # Hold buffers and the scan enable tree
 set block [ord::get_db_block]

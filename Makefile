@@ -13,12 +13,14 @@ ifeq ($(GRADE),1200)
 GRADE_DIR ?= build/g1200
 BUILD := $(GRADE_DIR)/flow
 FLOW_CONFIG := flow/config_1200.mk
-# The timing ECO keeps less in hand at the ingress, whose inputs leave a
-# window of a few ps between setup at SS and hold at FF, and gives the port
-# registers SLVT flops and hold repair the delay cells of every threshold
-# first
+# The timing ECO keeps 8 ps of hold in hand for the chip, as release 1.0's
+# does, gives the port registers SLVT flops and hold repair the delay cells
+# of every threshold first, and aims the ingress hold step at 9 ps
 ECO_SETUP_MARGIN := 2.0
-ECO_HOLD_MARGIN := 3.0
+ECO_HOLD_MARGIN := 8.0
+export ECO_INGRESS_HOLD_AIM := 9.0
+TUNE_SETUP_AIM := 1.7
+TUNE_HOLD_AIM := 9.0
 ECO_PRE_REPAIR_TCL := flow/eco_1200.tcl
 ECO_POST_REPAIR_TCL := flow/eco_1200_hold.tcl
 ECO_TUNE := 1
@@ -247,8 +249,8 @@ $(ECO_OUT): $(ECO_IN) flow/eco.tcl $(ECO_PRE_REPAIR_TCL) $(ECO_POST_REPAIR_TCL) 
 
 # Ingress tuning after the timing ECO: thresholds of the cells on the ingress
 # input paths, chosen on OpenROAD's extraction and OpenSTA's timing at SS, TT
-# and FF, each corner in a session of its own as sign-off reads them, for
-# setup and hold at every corner, in two rounds. The
+# and FF, each corner in a session of its own as sign-off reads them (the
+# three side by side), for setup and hold at every corner, in two rounds. The
 # swaps keep every footprint, so the routing stands. The ingress registers'
 # worst setup and hold are then read with the swaps in both modes at SS, TT
 # and FF.
@@ -272,27 +274,35 @@ $(TUNE_OUT): $(ECO_OUT) flow/extract_spef.tcl flow/ingress_tune.tcl flow/ingress
 		|| (tail -20 $(TUNE_DIR)/extract.log; exit 1)
 	touch $(TUNE_DIR)/swaps.txt
 	for round in $(TUNE_ROUNDS) check; do \
+		pids=; \
 		for corner in slow typical fast; do \
 			TUNE_CORNER=$$corner TUNE_LIBS="$$(case $$corner in slow) echo '$(CORNER_LIBS_slow)';; fast) echo '$(CORNER_LIBS_fast)';; *) echo '$(CORNER_LIBS_typical)';; esac)" \
 			TUNE_NETLIST=$(TUNE_DIR)/eco.v TUNE_DESIGN=$(DESIGN) TUNE_SPEF=$(TUNE_DIR)/eco.spef TUNE_SDC=$(SDC_FUNC) \
 			TUNE_SWAPS=$(TUNE_DIR)/swaps.txt TUNE_OUT=$(TUNE_DIR)/$${round}_$$corner.txt \
-				$(TIMING_SESSION) flow/ingress_tune.tcl > $(TUNE_DIR)/$${round}_$$corner.log 2>&1 \
-				|| (tail -20 $(TUNE_DIR)/$${round}_$$corner.log; exit 1) || exit 1; \
-			grep '^worst slack' $(TUNE_DIR)/$${round}_$$corner.log; \
+				$(TIMING_SESSION) flow/ingress_tune.tcl > $(TUNE_DIR)/$${round}_$$corner.log 2>&1 & \
+			pids="$$pids $$!"; \
 		done; \
+		for pid in $$pids; do wait $$pid || { tail -20 $(TUNE_DIR)/$${round}_*.log; exit 1; }; done; \
+		grep '^worst slack' $(TUNE_DIR)/$${round}_slow.log $(TUNE_DIR)/$${round}_typical.log $(TUNE_DIR)/$${round}_fast.log; \
 		$(CHECK_PYTHON) flow/ingress_tune.py --slow $(TUNE_DIR)/$${round}_slow.txt --typical $(TUNE_DIR)/$${round}_typical.txt \
 			--fast $(TUNE_DIR)/$${round}_fast.txt \
 			--setup-aim $(TUNE_SETUP_AIM) --hold-aim $(TUNE_HOLD_AIM) \
 			--swaps $(TUNE_DIR)/$$(test $$round = check && echo unused || echo swaps).txt > $(TUNE_DIR)/$${round}_choice.log || exit 1; \
 		tail -1 $(TUNE_DIR)/$${round}_choice.log; \
 	done
+	pids=; \
 	for mode in func shift; do \
 		for corner in slow typical fast; do \
 			TUNE_READING=$$mode TUNE_CORNER=$$corner TUNE_LIBS="$$(case $$corner in slow) echo '$(CORNER_LIBS_slow)';; fast) echo '$(CORNER_LIBS_fast)';; *) echo '$(CORNER_LIBS_typical)';; esac)" \
 			TUNE_NETLIST=$(TUNE_DIR)/eco.v TUNE_DESIGN=$(DESIGN) TUNE_SPEF=$(TUNE_DIR)/eco.spef \
 			TUNE_SDC=$$(test $$mode = func && echo $(SDC_FUNC) || echo $(SDC_SHIFT)) TUNE_SWAPS=$(TUNE_DIR)/swaps.txt TUNE_OUT=/dev/null \
-				$(TIMING_SESSION) flow/ingress_tune.tcl > $(TUNE_DIR)/reading_$${mode}_$$corner.log 2>&1 \
-				|| (tail -20 $(TUNE_DIR)/reading_$${mode}_$$corner.log; exit 1) || exit 1; \
+				$(TIMING_SESSION) flow/ingress_tune.tcl > $(TUNE_DIR)/reading_$${mode}_$$corner.log 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+	done; \
+	for pid in $$pids; do wait $$pid || { tail -20 $(TUNE_DIR)/reading_*.log; exit 1; }; done; \
+	for mode in func shift; do \
+		for corner in slow typical fast; do \
 			grep '^ingress reading:' $(TUNE_DIR)/reading_$${mode}_$$corner.log || exit 1; \
 		done; \
 	done

@@ -16,6 +16,9 @@
 # sign-off's (run r15). Slacks are in ps, the unit of the kit's Liberty.
 source $::env(ECO_HOOKS)
 set hold_aim 4.0
+if {[info exists ::env(ECO_INGRESS_HOLD_AIM)]} {
+    set hold_aim $::env(ECO_INGRESS_HOLD_AIM)
+}
 set setup_keep 0.5
 set delay_cell HB1xp67_ASAP7_75t_SL
 set delay_cell_slow 22.2

@@ -77,20 +77,32 @@ if {[info exists ::env(TUNE_READING)] && $::env(TUNE_READING) ne ""} {
     exit 0
 }
 
+# A register's hold: its data pin's, or its scan input's where that is less,
+# since a new threshold of the register changes the hold time of both
+proc register_hold {pin scan_pin} {
+    set hold [get_property $pin slack_min]
+    set scan_hold [get_property $scan_pin slack_min]
+    if {[string is double -strict $scan_hold] && abs($scan_hold) < 1e6} {
+        set hold [expr {min($hold, $scan_hold)}]
+    }
+    return $hold
+}
+
 set out [open $::env(TUNE_OUT) w]
 set count 0
 foreach register [get_cells u_ingress.beat_*] {
     if {![regexp {^SDF} [get_property $register ref_name]]} continue
     set pin [get_pins [get_full_name $register]/D]
+    set scan_pin [get_pins [get_full_name $register]/SI]
     set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
+    set hold [register_hold $pin $scan_pin]
     puts $out "base [get_full_name $register] $setup $hold"
     foreach cell [concat [list $register] [input_path_cells $register]] {
         set master [get_property $cell ref_name]
         foreach other [other_thresholds $master] {
             replace_cell $cell [get_lib_cells */$other]
             set changed_setup [get_property $pin slack_max]
-            set changed_hold [get_property $pin slack_min]
+            set changed_hold [register_hold $pin $scan_pin]
             replace_cell $cell [get_lib_cells */$master]
             puts $out "option [get_full_name $register] [get_full_name $cell] $other [expr {$changed_setup - $setup}] [expr {$changed_hold - $hold}]"
         }

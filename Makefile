@@ -23,6 +23,10 @@ TUNE_SETUP_AIM := 1.7
 TUNE_HOLD_AIM := 9.0
 ECO_PRE_REPAIR_TCL := flow/eco_1200.tcl
 ECO_POST_REPAIR_TCL := flow/eco_1200_hold.tcl
+# and gives spare setup slack back for power by other thresholds, keeping
+# 10 ps of setup in hand
+ECO_RECOVER_POWER := flow/eco_recover_vt.tcl
+ECO_RECOVER_SETUP_MARGIN := 10.0
 ECO_TUNE := 1
 VIEWS := $(GRADE_DIR)/views
 DFT_DIR := $(GRADE_DIR)/dft
@@ -238,11 +242,12 @@ FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(v
 eco: route
 	$(MAKE) --no-print-directory $(ECO_OUT) $(if $(ECO_TUNE),$(TUNE_OUT))
 
-$(ECO_OUT): $(ECO_IN) flow/eco.tcl $(ECO_PRE_REPAIR_TCL) $(ECO_POST_REPAIR_TCL) $(if $(ECO_POST_REPAIR_TCL),$(ECO_HOOKS)) $(SDC_FUNC) $(SDC_SHIFT)
+$(ECO_OUT): $(ECO_IN) flow/eco.tcl $(ECO_PRE_REPAIR_TCL) $(ECO_POST_REPAIR_TCL) $(ECO_RECOVER_POWER) $(if $(ECO_POST_REPAIR_TCL),$(ECO_HOOKS)) $(SDC_FUNC) $(SDC_SHIFT)
 	ECO_IN=$(ECO_IN) ECO_OUT=$@ ECO_SDC_FUNC=$(SDC_FUNC) ECO_SDC_SHIFT=$(SDC_SHIFT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	ECO_LIBS_SLOW="$(CORNER_LIBS_slow)" ECO_LIBS_FAST="$(CORNER_LIBS_fast)" ECO_MACRO_LIBS=$(words $(MACRO_LIBS)) \
 	DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PRE_REPAIR_TCL=$(ECO_PRE_REPAIR_TCL) ECO_POST_REPAIR_TCL=$(ECO_POST_REPAIR_TCL) ECO_HOOKS=$(ECO_HOOKS) \
+	$(if $(ECO_RECOVER_POWER),ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_RECOVER_SETUP_MARGIN=$(ECO_RECOVER_SETUP_MARGIN)) \
 		$(LAYOUT_SESSION) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -30 $(LOGS)/5_4_eco.log; exit 1)
 	grep -A1 -E '^eco: |worst slack|^tns' $(LOGS)/5_4_eco.log
 	cp $@ $(RESULTS)/5_route.odb
@@ -387,7 +392,7 @@ CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_SDC=$(SDC_FUNC) CLOCK_CORNER=$(1) CLOCK_RC=$(P
 	CLOCK_LIBS="$(CORNER_LIBS_$(1))" CLOCK_SPEF=$(CLOCK_SPEF_$(1)) CLOCK_TABLE=$(CLOCK_REPORT_DIR)/clock_registers_$(1).tsv \
 	CLOCK_AIM_MEAN="$(CLOCK_AIM_MEAN_$(1))" CLOCK_AIM_SKEW="$(CLOCK_AIM_SKEW_$(1))" \
 	CLOCK_AIM_PORT_OFFSET="$(CLOCK_AIM_PORT_OFFSET_$(1))" CLOCK_AIM_SRAM_ADVANCE="$(CLOCK_AIM_SRAM_ADVANCE_$(1))" \
-	$(LAYOUT_SESSION) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_report_$(1).log 2>&1 || status=1; \
+	CLOCK_PENDING="$(CLOCK_PENDING)" $(LAYOUT_SESSION) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_report_$(1).log 2>&1 || status=1; \
 	grep '^clock report:' $(CLOCK_REPORT_DIR)/clock_report_$(1).log || status=1;
 endef
 

@@ -62,6 +62,20 @@ remove_fillers
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
 
+# Give spare setup slack back for power, where a layout asks for it with a
+# script (ECO_RECOVER_POWER): other thresholds of the same footprint only, so
+# that no wire moves, keeping ECO_RECOVER_SETUP_MARGIN (ps) of setup in hand
+if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) ne ""} {
+    extract_parasitics -ext_model_file $rules -for_timing
+    puts "eco: before power recovery"
+    report_worst_slack -max
+    report_worst_slack -min
+    source $::env(ECO_RECOVER_POWER)
+    puts "eco: after power recovery"
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
 # Run the layout's own changes after the repair, if it has any
 if {[info exists ::env(ECO_POST_REPAIR_TCL)] && $::env(ECO_POST_REPAIR_TCL) ne ""} {
     source $::env(ECO_POST_REPAIR_TCL)

@@ -47,9 +47,10 @@ g1200-signoff: g1200-layout eco1-gds
 
 # The clock tree's aims (specification, release 2.1): mean insertion delay,
 # skew no more than release 2.0's, the port registers at or ahead of the mean
-# at FF, and the SRAMs' advance on their driving registers at SS
+# at FF, and the SRAMs' advance on their driving registers at SS. An aim
+# missed with a row in tb/pending is printed as open and does not fail.
 G1200_CLOCK_AIMS := CLOCK_AIM_MEAN_slow=260 CLOCK_AIM_MEAN_fast=165 CLOCK_AIM_SKEW_slow=46.0 CLOCK_AIM_SKEW_fast=32.6 \
-	CLOCK_AIM_PORT_OFFSET_fast="-10 0" CLOCK_AIM_SRAM_ADVANCE_slow="30 55"
+	CLOCK_AIM_PORT_OFFSET_fast="-10 0" CLOCK_AIM_SRAM_ADVANCE_slow="30 55" CLOCK_PENDING=tb/pending
 
 g1200-checks:
 	status=0; \

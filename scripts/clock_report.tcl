@@ -100,6 +100,27 @@ puts [format "clock report: %s register insertion delay late min %.1f mean %.1f 
 puts [format "clock report: %s register skew %.1f ps (late arrivals), %.1f ps (early min to late max)" \
     $corner $skew [expr {$late_max - $early_min}]]
 
+# A missed aim fails the report, unless the pending list (CLOCK_PENDING)
+# holds a row own:clock_report:ITEM for it, with its reason: then it is
+# printed as open and the report goes on
+set pending_rows {}
+if {[info exists ::env(CLOCK_PENDING)] && $::env(CLOCK_PENDING) ne ""} {
+    set handle [open $::env(CLOCK_PENDING)]
+    set pending_rows [split [read $handle] "\n"]
+    close $handle
+}
+set open_aims 0
+proc miss_aim {item message} {
+    foreach row $::pending_rows {
+        if {[lindex [split [string trim $row] " \t"] 0] eq "own:clock_report:$item"} {
+            puts "clock report: OPEN $message (pending as own:clock_report:$item)"
+            incr ::open_aims
+            return
+        }
+    }
+    fail $message
+}
+
 proc aim_range {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         return ""
@@ -108,11 +129,11 @@ proc aim_range {name} {
 }
 set aim_mean [aim_range CLOCK_AIM_MEAN]
 if {$aim_mean ne "" && $late_mean > $aim_mean} {
-    fail [format "%s mean insertion delay %.1f ps over the aim of %.1f ps" $corner $late_mean $aim_mean]
+    miss_aim insertion_$corner [format "%s mean insertion delay %.1f ps over the aim of %.1f ps" $corner $late_mean $aim_mean]
 }
 set aim_skew [aim_range CLOCK_AIM_SKEW]
 if {$aim_skew ne "" && $skew > $aim_skew} {
-    fail [format "%s skew %.1f ps over the aim of %.1f ps" $corner $skew $aim_skew]
+    miss_aim skew_$corner [format "%s skew %.1f ps over the aim of %.1f ps" $corner $skew $aim_skew]
 }
 
 # The tree's structure: walk the database from the clock mux's output,
@@ -280,7 +301,7 @@ if {[llength $offsets] == 0} {
             }
         }
         if {$outside} {
-            fail [format "%s %d ingress and s_axis_tready registers outside the offset aim of %+.1f to %+.1f ps" \
+            miss_aim port_offset_$corner [format "%s %d ingress and s_axis_tready registers outside the offset aim of %+.1f to %+.1f ps" \
                 $corner $outside $low $high]
         }
     }
@@ -321,7 +342,7 @@ foreach pin $macro_pins {
     if {$aim ne ""} {
         lassign $aim low high
         if {$advance < $low || $advance > $high} {
-            fail [format "%s macro %s advance %.1f ps outside the aim of %.1f to %.1f ps" $corner $name $advance $low $high]
+            miss_aim sram_advance_$corner [format "%s macro %s advance %.1f ps outside the aim of %.1f to %.1f ps" $corner $name $advance $low $high]
         }
     }
 }
@@ -383,6 +404,9 @@ while {[llength $pending]} {
 }
 puts "clock report: scan_en tree of $buffers buffers in [expr {$levels - 1}] levels, largest fanout $widest"
 
+if {$open_aims} {
+    puts "clock report: $open_aims aims missed and pending"
+}
 if {$failures} {
     puts "clock report: $failures failures"
     exit 1

@@ -29,7 +29,9 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 # or a middle delay cell, a branch buffer for each of their two groups along
 # the edge and clusters of up to 16 (run r18).
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare_1200.tcl
-export MIN_CLK_ROUTING_LAYER = M6
+# The trunk layers are set at the tree and at global routing only: the
+# platform's MIN_CLK_ROUTING_LAYER also steers the floorplan's routing model,
+# and so the placement, which stays release 2.0's
 export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL

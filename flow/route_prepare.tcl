@@ -3,6 +3,11 @@
 # Layers for signals and clocks
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# A designed tree's trunk nets, which reach no register or macro clock pin,
+# on the layers that its settings give them
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)]} {
+    set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
+}
 
 # Keep a quarter of M2 to M4 back for the detailed router, which needs
 # spare tracks there to reach the cells' pins, and less of M5 to M7, which

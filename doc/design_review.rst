@@ -316,3 +316,69 @@ The following were worked through and found sound:
 
 The times of CI and of ``make signoff`` for the grade were not worked out,
 because the run records keep no time for each step.
+
+Release 2.1: the grade with the chip's margins
+==============================================
+
+The findings below hold for the plan of release 2.1 and the grade's limits
+with the two goals added, as first written. They come from reading and
+arithmetic against the plan, the constraints, the flow settings and the run
+records of release 2.0. Each fix went into the plan as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - An aim on the SS insertion delay alone does not give 8 ps of hold at
+       FF. Ingress hold at FF gains 0.1 ps for each ps that the FF mean
+       falls; release 1.0 to 2.0 took 28.6 ps off at SS and 11.7 ps at FF,
+       so 90 ps off at SS gives an FF mean of 175.6 ps and hold of
+       3.6 + 3.7 = +7.3 ps before data delay.
+     - High
+     - Aims of at most 260 ps at SS and 165 ps at FF, both in the clock
+       report; hold still missing is budgeted as data delay.
+     - Run r18: the clock report at SS and FF before and after, and
+       sign-off's ``hold_slack_ns`` goal
+   * - H2
+     - A hold margin in the flow's own reading cannot cover its spread
+       against sign-off. Run r14 saw the flow read ingress hold 3.3 ps
+       better to 2.7 ps worse than sign-off, and run r15 never compared
+       hold.
+     - High
+     - The stage that times the ingress paths on OpenROAD's extraction and
+       OpenSTA stays, reads both modes at SS, TT and FF, and aims at 9 ps
+       of hold with setup at or above +1.7 ps; the tree keeps 10 ps of hold
+       and the timing ECO 8 ps, as release 1.0's flow does.
+     - Run r18: the stage's readings beside the sign-off figures
+   * - H3
+     - Port registers allowed up to 10 ps late can leave setup short after
+       hold repair: a register 9.5 ps late at FF by wire takes hold from
+       +8.8 to -1.2 ps, and the 11.2 ps of delay that buys back 10 ps costs
+       19.0 ps at SS.
+     - Medium
+     - The ingress and ``s_axis_tready`` registers at or ahead of the mean
+       at FF (0 to -10 ps); the clock report gives each offset with its
+       sign.
+     - Run r18: the clock report's signed offsets at SS and FF
+
+The covering runs gave these results (run r18). H1: the clock report at SS
+and FF before and after, in the run record, gives a mean of 370.0 and
+212.4 ps before and 309.2 and 196.8 ps after, so both aims (260 and 165 ps)
+are missed and stand in ``tb/pending``; the hold that the FF mean did not
+give came from the port registers' offset instead, and sign-off's
+``hold_slack_ns`` goal is met at 9.3 ps. H2: the tuning stage's readings
+stand beside the sign-off figures in the run record; the stage read the
+ingress setup at SS 1.9 ps and its hold at SS 2.0 ps under sign-off, and
+the worst hold at FF level with it (+9.27 ps). The router's own reading
+was up to 13.5 ps away on the ingress hold, which the stage's reading of
+all three corners is there to catch. H3: no port register comes out after
+the mean at FF; they sit 9.8 to 14.6 ps ahead of it, so 258 of the 261
+miss the aim's range by up to 4.6 ps on the early side, which costs setup
+at SS only where the same registers are early there too, and they are 12.0
+to 20.8 ps late there. That miss stands in ``tb/pending``.

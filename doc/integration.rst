@@ -521,3 +521,65 @@ corner in a session of its own. ``make g1200-signoff`` reads them back with
 the checks of Views above, so the grade's abstract is held to release 1.1's
 die size and every pin to its edge and layer. Every figure that rests on
 the SRAMs' typical view is an estimate, as in Caveats.
+
+Release 2.1: the grade with the chip's margins
+==============================================
+
+Release 2.1 is the grade laid out again on a designed clock tree, in release
+2.0's die, pins, pin order and feed points, with the same views under the
+same names. It is not signed off (README, Status).
+
+Hold margin for the chip
+------------------------
+
+The grade keeps at least 9.3 ps of hold at every endpoint, in both modes, at
+SS, TT and FF, in sign-off's own reading (run r18, layout B4), where release
+2.0 kept 3.6 ps. The chip's flat timing reads hold inside a block 4 to 6 ps
+worse than the block's own timing, so 8 ps of the block's margin is for it.
+The ingress inputs keep +15.2 ps of hold at SS and +19.2 ps at FF, and the
+least hold in the block, 9.3 ps at FF, is a scan input between two ingress
+registers. The port registers sit 12 to 21 ps after the registers' mean
+clock arrival at SS and 10 to 15 ps before it at FF, within sign-off's
+41.7 ps port window at every corner (22.0 ps at most, at SS). A chip that
+budgets the ingress against the block's mean arrival, as the port delays
+do, should time the ingress flat at SS as well as at FF: the late offset at
+SS is what the ingress hold at SS pays for.
+
+Power
+-----
+
+The grade draws 76.2 mW at the workload in its sign-off (run r18): clock
+2.4, sequential 4.9, combinational 5.7 and macro 63.2 mW (the SRAMs' own
+37.2 mW and the specification's 26 mW of memory-table power), with 1.4 mW
+of leakage within these. That is 108.8 mA on each rail at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Current
+     - Block's drop
+     - Left to the chip
+   * - VDD
+     - 108.8 mA
+     - 2.52% (17.6 mV)
+     - 0.48% (3.4 mV)
+   * - VSS
+     - 108.8 mA
+     - 2.09% (14.6 mV)
+     - 0.91% (6.4 mV)
+
+A chip grid that uses the whole of release 1.1's share (VDD 0.66%, VSS
+1.07% at 100.4 mA) drops 0.72% on VDD and 1.16% on VSS at release 2.1's
+current, more than the grade leaves it. The chip's grid has to be checked
+again for the grade at 108.8 mA a rail, against the shares in the table.
+
+Clock
+-----
+
+The clock enters at the south pin through the port's own buffer and runs
+to the mux at the middle of the core. The tree's mean insertion delay is
+309.2 ps at SS and 196.8 ps at FF (release 2.0: 370.0 and 212.4 ps), and
+the skew among the registers 73.7 and 59.4 ps (46.0 and 32.6 ps). The
+views carry the new tree's latencies; a chip that balanced its own tree
+to release 2.0's latency has to balance it again.

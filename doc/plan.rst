@@ -680,6 +680,76 @@ covers the rest on the few inputs whose driver sits close.
 
 The figures come from ``make clock-report`` on the final database.
 
+The grade's tree (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's tree is built by script ahead of the tree builder, which then
+only keeps it and propagates the clock (``flow/clock_trunk.tcl``, with the
+cells set in ``flow/config_1200.mk``). Every register is four cells from the
+clock mux:
+
+- The clock port's buffer (BUFx16f) sits at the south pin and drives the
+  mux, moved to the middle of the core and set to its SLVT cell.
+- One BUFx24 trunk buffer beside the mux drives eight BUFx24 taps, each at
+  the weighted centre of the clock gates and middle buffers that it drives.
+  The trunk and tap nets reach no register, and route on M6 and M7.
+- Each clock gate sits at the centroid of its cluster buffers and is sized
+  by their number: ICGx2 for one, ICGx4 for up to three, ICGx8DC above. The
+  736 registers behind no clock gate are grouped by place, up to 128 behind
+  a BUFx8 middle buffer, which takes a clock gate's place in the tree.
+- Each clock gate and middle buffer drives BUFx12f cluster buffers of up to
+  24 registers, at most eight of them, each at the centroid of its
+  registers.
+- The ingress and ``s_axis_tready`` registers hang on a port tap of their
+  own beside the mux, a BUFx2 that drives the wire to the west edge. Behind
+  it sit their clock gate (ICGx4), or for the two of them behind no gate an
+  HB4xp67 SLVT middle cell, a BUFx6f branch buffer for each of the two
+  groups of them along the edge, and clusters of up to 16.
+- Each SRAM hangs on the tree through a buffer of its own beside its clock
+  pin, fed from a tap, middle or cluster net within 120 um (never the mux's
+  own net) and sized among BUFx2 to BUFx10, whichever brings its clock
+  nearest 40 ps ahead of its driving registers' mean at SS.
+
+The sizes come from the trials of run record *r18* on the grade's placement.
+A weak cell's delay falls more from SS to FF than a strong one's, and wire
+delay does not fall at all, so the port tap's branch comes out after the
+mean at SS and before it at FF, while the trunk and taps keep the mean. The
+port tap's size sets where the port registers land: a BUFx24 there put them
+40 to 70 ps ahead of the mean at both corners, a BUFx2 after it at SS and
+ahead at FF. The branch buffers' size moves the two corners together.
+
+.. list-table:: Release 2.1's tree, extracted parasitics (run r18, layout B4)
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Insertion delay to the registers, mean (range)
+     - 309.2 ps (282.3 to 356.1)
+     - 196.8 ps (177.9 to 237.3)
+   * - Skew between register clock pins
+     - 73.7 ps
+     - 59.4 ps
+   * - Ingress and ``s_axis_tready`` registers from the mean
+     - +12.0 to +20.8 ps
+     - -14.6 to -9.8 ps
+   * - SRAM clock ahead of its driving registers' mean
+     - 35.4 to 48.8 ps
+     - 15.6 to 62.1 ps
+   * - Largest slew at a register clock pin, at a clock gate's clock pin
+     - 120.4 ps, 183.6 ps
+     - 56.6 ps, 107.6 ps
+
+The register figure above includes the SRAMs' clock pins, of which the
+slowest is fed by a BUFx2; at TT the slowest register clock pin has 42.4 ps
+(sign-off's limit is 60 ps there).
+
+Against the specification's aims for the grade (Release 2.1, below) the tree
+misses the mean (260 ps at SS, 165 ps at FF), the skew (no more than
+release 2.0's 46.0 and 32.6 ps) and, by up to 4.6 ps, the port registers'
+range at FF (0 to -10 ps). ``make g1200-checks`` holds the tree to these
+aims, so its clock report fails on them.
+
 Routing
 -------
 
@@ -1269,3 +1339,151 @@ Runs
 Release 2.0 is the grade at ``SIGNOFF PASS``, from a clean ``make signoff``
 that also rebuilds and signs off releases 1.0 and 1.1, and a clean release
 run.
+
+Release 2.1: the grade with the chip's margins
+==============================================
+
+Release 2.0 closed its ingress inputs with +1.7 ps of setup at SS and
++3.6 ps of hold at FF, and its timing ECO kept 3 ps of hold in hand.
+Releases 1.0 and 1.1 kept 8 ps, because the chip's flat timing reads hold
+inside a block 4 to 6 ps worse than the block's own timing. Release 2.1 is
+the grade laid out again from release 2.0's placement on a clock tree
+designed for the ingress window (Clock tree, The grade's tree), so that the
+block keeps 8 ps of hold at every endpoint, in both modes and at every
+corner, in sign-off's own reading. Its function, RTL, period, port delays,
+outline, pins, pin order, feed points, grid and testbench are release
+2.0's, and the grade's limits gain two goals: ``hold_slack_ns`` of at least
+0.008 and ``power_mw`` of at most 75.7.
+
+The window
+----------
+
+Every ingress input feeds its register through its port buffer, with hold
+delay where needed. Its input delay counts from the mean clock arrival at the
+registers through a reference register, whose clock path shares only the
+first stages of the tree with the ingress register's, so the 5% derates act
+on almost the whole insertion delay of both. With the mean insertion delay
+M at a corner, the port register's own arrival M + o, and the data delay d:
+
+- setup slack at SS = 833.3 - 30 - 610 + 0.95 (M + o) - 1.05 M - d(SS) -
+  setup time = 193.3 - 0.1 M + 0.95 o - d(SS) - setup time
+- hold slack at a corner = d - 1.05 (M + o) + 0.95 M - 8 - hold time =
+  d - 0.1 M - 1.05 o - 8 - hold time
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Release 2.0 (run r16)
+     - Release 2.1 (run r18)
+   * - M at SS, derate cost 0.1 M
+     - 370.0 ps, 37.0 ps
+     - 309.2 ps, 30.9 ps
+   * - M at FF, derate cost 0.1 M
+     - 212.4 ps, 21.2 ps
+     - 196.8 ps, 19.7 ps
+   * - o at SS, setup it gives (0.95 o)
+     - -4.9 to +4.2 ps, -4.7 to +4.0 ps
+     - +12.0 to +20.8 ps, +11.4 to +19.8 ps
+   * - o at FF, hold it gives (-1.05 o)
+     - -4.6 to +5.5 ps, +4.8 to -5.8 ps
+     - -14.6 to -9.8 ps, +15.3 to +10.3 ps
+
+The shorter tree gives 6.1 ps of setup at SS and 1.5 ps of hold at FF. The
+port tap gives far more: the port registers now come out 12 to 21 ps after
+the mean at SS and 10 to 15 ps before it at FF, which adds 11 to 20 ps of
+setup at SS and 10 to 15 ps of hold at FF at once. A late offset made by a
+cell shrinks at FF, where one made by wire would not. The price is hold at
+SS, where the same offset costs 1.05 o: the ingress paths now take their
+hold delay for SS, and setup at SS pays for it out of the window that the
+offsets opened. The setup and hold figures in the table are the offsets'
+share alone; the reference register that each session's constraints choose
+is not the mean register, and moves the port budgets by a few ps.
+
+Margins and flow
+----------------
+
+- Hold repair keeps 10 ps in hand after the tree and the timing ECO 8 ps,
+  as release 1.0's flow does (release 2.0 kept 3 ps in both).
+- The timing ECO's ingress hold step aims at 9 ps in the router's reading.
+- The tuning stage times the ingress paths on OpenROAD's extraction and
+  OpenSTA, one corner a session, and chooses threshold swaps for setup at
+  every corner of at least +1.7 ps and hold at every corner of at least
+  9 ps, reading a register's hold as the lesser of its data pin's and its
+  scan input's. It then reads the ingress registers in both modes at SS,
+  TT and FF. The router's own reading differs from sign-off's by up to
+  13.5 ps of hold on these paths (run r18, layout B), because each session
+  of the constraints chooses its own reference register, so no margin in
+  the router's reading alone would do.
+- The timing ECO gives spare setup slack back for power by thresholds of
+  the same footprint, keeping 10 ps of setup in the router's reading
+  (``flow/eco_recover_vt.tcl``).
+
+Results
+-------
+
+.. list-table:: Release 2.1 against release 2.0, sign-off's figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run r16)
+     - Release 2.1 (run r18, layout B4)
+   * - Setup, mode func, SS / TT / FF
+     - +1.7 / +59.0 / +93.1 ps
+     - +3.7 / +49.7 / +76.2 ps
+   * - Hold, mode func, SS / TT / FF
+     - +24.2 / +13.5 / +3.6 ps
+     - +15.2 / +15.0 / +9.3 ps
+   * - Hold, mode shift, SS / TT / FF
+     - +24.2 / +13.5 / +4.7 ps
+     - +17.6 / +15.0 / +9.3 ps
+   * - Worst ingress input, setup at SS / hold at SS / hold at FF
+     - +1.7 / not read / +3.6 ps
+     - +3.7 / +15.2 / +19.2 ps (FF in the tuning stage's reading)
+   * - Mean insertion delay, SS / FF
+     - 370.0 / 212.4 ps
+     - 309.2 / 196.8 ps
+   * - Skew, SS / FF
+     - 46.0 / 32.6 ps
+     - 73.7 / 59.4 ps
+   * - Port registers from the mean, SS / FF
+     - -4.9 to +4.2 / -4.6 to +5.5 ps
+     - +12.0 to +20.8 / -14.6 to -9.8 ps
+   * - SRAM clock advance, SS
+     - 30.5 to 52.3 ps
+     - 35.4 to 48.8 ps
+   * - Power (clock, sequential, combinational, macro)
+     - 75.6 mW (2.1, 4.8, 5.4, 63.2)
+     - 76.2 mW (2.4, 4.9, 5.7, 63.2)
+   * - Drop, VDD / VSS
+     - 2.51% / 2.08%
+     - 2.52% / 2.09%
+   * - Placed cells, hold cells among them, SLVT share
+     - 47,357, 1,467, 4.04%
+     - 47,243, 1,416, 0.99%
+   * - Global route, edges over adjusted capacity
+     - 13 (14 in run r16's count)
+     - 19
+
+The hold goal is met at every endpoint, and the ingress window that release
+2.0 closed with a few ps now has room on both sides. The power goal is
+missed by 0.5 mW, and the tree misses its aims on the mean, the skew and
+the port registers' range at FF; each stands in ``tb/pending`` with its
+attempts and cause, so release 2.1 is not signed off. No RTL change was
+made: the clock report finds no clock gate behind another, and the
+ingress registers' extra depth in release 2.0 was the tree builder's.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Records
+   * - r18
+     - The designed tree: the before figures, the trials at placement, the
+       layouts A to B4, sign-off of layout B4
+   * - r19
+     - Release 2.1: a clean build of the three releases and the release run

@@ -329,11 +329,18 @@ Each of these was seen failing once on a bad input made for the purpose.
        without an arc, a netlist with a renamed port or an unknown cell, and
        a GDS with an M8 shape (``tests/faults/damage_view.py``).
    * - ``make clock-report``
-     - Skew and insertion delay at the registers and SRAM clock pins, the
-       SRAM clock advance, clock pin slew and the hold cell count, a corner
-       at a time.
+     - Skew and insertion delay at the registers and SRAM clock pins, by
+       unit with the buffers and clock gates from the mux, each ingress and
+       ``s_axis_tready`` register's signed offset from the mean, the SRAM
+       clock advance, clock pin slews and the hold cell count, a corner at a
+       time. The grade's checks set the specification's aims for release
+       2.1 (mean, skew, port offsets at FF, SRAM advance at SS); an aim
+       missed under a row ``own:clock_report:ITEM`` of ``tb/pending`` is
+       printed as open, any other miss fails.
      - Constraints with ``test_mode`` at 1, which leave the register clock
-       pins without a clock.
+       pins without a clock; release 2.0's final layout against the
+       grade's aims, which fails on the mean at SS and FF and on 119 port
+       registers after the mean at FF (run r18).
    * - ``make check-place``
      - Constraints that match nothing, unconstrained endpoints, illegal
        macros and unconnected supplies after global placement.

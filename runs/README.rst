@@ -8,7 +8,8 @@ um, from the 52% starting utilization at 1.40:1. A later RTL change needs a
 reason from a report, a review or a failing test. Release 1.1 changes the RTL only
 through ``eco/correction_order.patch``, applied to a copy, and its layout is
 an ECO on release 1.0's (run r12). Release 2.0 lays out release 1.1's
-sources afresh at 1,200 MHz (runs r14 to r17).
+sources afresh at 1,200 MHz (runs r14 to r17), and release 2.1 lays that
+placement out again on a designed clock tree (runs r18 and r19).
 
 Each row is a run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derate and 30 ps setup uncertainty, read from the flow's
@@ -202,3 +203,25 @@ of each run is in the file that the first column names.
      - 0
      - 40,637 synthesized, 47,357 placed
      - 8,358.2
+   * - `r18 <r18_g1200_clock_tree.rst>`_
+     - 32be6f7 (layout B4, working build)
+     - designed clock tree: trials at placement, layouts A to B4, sign-off
+       of B4, every check passed but the power goal
+     - +3.7 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 19 edges over the adjusted capacity, none short of tracks
+     - 0
+     - 40,637 synthesized, 47,243 placed
+     - 8,493.4
+   * - `r19 <r19_release21.rst>`_
+     - 80bd8c4 (release 2.1)
+     - clean build of the three releases, make signoff and release run of
+       the grade; not signed off
+     - +3.7 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 19 edges over the adjusted capacity, none short of tracks
+     - 0
+     - 40,637 synthesized, 47,243 placed
+     - 8,493.4

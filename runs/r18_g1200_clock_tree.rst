@@ -328,3 +328,5 @@ the SRAMs (120, 12 and 71, 47 um). The edges are over the capacity that the
 global router keeps back on M2 to M4 (a quarter) for the detailed router.
 Clearing them needs fewer wires through the band or a lower adjustment,
 which route8 found only hides the demand; neither was tried for release 2.1.
+
+The excerpt of layout B4's sign-off report is in ``r18_signoff_excerpt.txt``.

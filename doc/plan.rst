@@ -612,9 +612,11 @@ on the layout of route8 (run record *r08*). M7 follows the feed lattice at
 keeps 0.544 um and more than 80% of its tracks for signals.
 
 **Drop.** The specification allows 3% a rail, 21 mV of the 0.7 V that
-sign-off takes as the supply. At the workload the block draws 70.3 mW,
-44.3 mW from the testbench's activity and 26 mW of macro power from the
-memory table (sign-off, run route9), so each rail carries 100.4 mA, and each
+sign-off takes as the supply. At the workload the block draws 70.3 mW in
+sign-off's power figures: 1.9 mW in the clock tree, 4.3 mW in the registers,
+4.9 mW in the other cells and 59.2 mW in the SRAMs, which is their own
+Liberty power (33.2 mW) and the 26 mW that the memory table adds (run r13),
+so each rail carries 100.4 mA, and each
 of its 24 feed points 4.2 mA on average, one feed point to every 1,627 um2.
 With sign-off's sheet resistances (M5 0.463, M6 0.38 and M7 0.401 ohm a
 square) one net's mesh is 5.28 ohm a square east to west on M6 and 2.92 ohm
@@ -1227,9 +1229,11 @@ grows where they sit.
 Power and drop
 --------------
 
-At the workload release 1.1 draws 70.3 mW, 44.3 mW in the cells and 26 mW
-of macro power from the memory table (run r13). Cell power scales with the
-clock to about 49.8 mW, and the added SLVT cells leak more, so the plan's
+At the workload release 1.1 draws 70.3 mW in sign-off's power figures:
+clock 1.9, sequential 4.3, combinational 4.9 and macro 59.2 mW, the macro
+figure being the SRAMs' own Liberty power (33.2 mW) and the 26 mW of the
+memory table (run r13). The power that follows the clock (everything but
+the 26 mW) scales to about 49.8 mW, and the added SLVT cells leak more, so the plan's
 estimate for the grade is 77 to 80 mW. That is 110 to 114 mA on each rail,
 9 to 14% more current than release 1.1. The static drop rises about in
 step, from 2.34% to about 2.6% on VDD at tile buffer 1 and from 1.93% to

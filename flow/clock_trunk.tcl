@@ -1,33 +1,4 @@
 # Designed clock tree, built ahead of the tree builder
-#
-# The specification's clock tree. The clock port's buffer sits at the port
-# and drives the clock mux at the middle of the core. The mux drives the
-# trunk buffer beside it, which drives taps spread over the core on M6 and
-# M7. Each tap drives the clock gates and the free registers' middle buffers
-# near it; each clock gate sits at the centroid of its registers and drives
-# their cluster buffers, and each cluster buffer drives its registers: every
-# register is four cells from the mux (trunk, tap, clock gate or middle
-# buffer, cluster buffer).
-#
-# The ingress registers and the s_axis_tready register (the port registers)
-# hang on a port tap of their own beside the mux: port tap, clock gate (or a
-# middle buffer for the two free ones), branch buffer per group of them along
-# the edge, cluster buffer, again four cells. The port tap is a small buffer
-# driving the long wire to the edge, so that its delay falls more from SS to
-# FF than the trunk's and taps': the port registers come out after the mean
-# at SS and before it at FF, which gives the ingress inputs setup at SS and
-# hold at FF at once. The tree builder then only keeps the tree and
-# propagates the clock.
-#
-# Inputs (cells, counts): CLOCK_ROOT_CELL, CLOCK_MUX_CELL (the mux's own cell
-# in its fastest threshold), CLOCK_TRUNK_CELL, CLOCK_TAPS, CLOCK_TAP_CELL,
-# CLOCK_FREE_GROUP (free registers per middle buffer), CLOCK_MIDDLE_CELL,
-# CLOCK_CLUSTER_CELL, CLOCK_CLUSTER_SIZE (registers per cluster buffer),
-# CLOCK_CLUSTERS_MOST (cluster buffers under one clock gate), CLOCK_GATE_CELLS
-# (pairs: most cluster buffers, clock gate cell); for the port registers
-# CLOCK_PORT_TAP_CELL, CLOCK_PORT_MIDDLE_CELL, CLOCK_PORT_BRANCHES,
-# CLOCK_PORT_BRANCH_CELL, CLOCK_PORT_CLUSTER_SIZE and CLOCK_PORT_CLUSTERS_MOST.
-# Runs after the SRAM clock pins are taken off the mux's net.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

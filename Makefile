@@ -49,6 +49,7 @@ include scripts/checks.mk
 include scripts/dft.mk
 include scripts/views.mk
 include scripts/drop.mk
+include scripts/duty.mk
 
 # Sources, packages first
 RELEASE_RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -91,6 +91,28 @@ foreach {name selection} $groups {
     report_checks {*}$selection -path_delay max -format full_clock_expanded -fields {fanout cap slew} \
         -digits 1 -group_path_count 1 >> $::env(GROUPS_OUT)
 }
+# Each SRAM's access enable: the worst setup to the macro's ce_in and, where
+# a clock gate drives the macro's clock pin, to the gate's enable
+proc pin_slack {pin} {
+    set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+        return "untimed"
+    }
+    return [format "%.1f" [expr {[get_property [lindex $paths 0] slack] * 1.0}]]
+}
+foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
+    set name [get_full_name $macro]
+    set clock_pin [get_pins $name/clk]
+    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set gate [get_cells -of_objects $driver]
+    set line [format "sram enable: %-36s ce_in %7s ps" $name [pin_slack [get_pins $name/ce_in]]]
+    if {[string match ICG* [get_property $gate ref_name]]} {
+        append line [format "  gate %s %s enable %7s ps" [get_full_name $gate] [get_property $gate ref_name] \
+            [pin_slack [get_pins [get_full_name $gate]/ENA]]]
+    }
+    puts $line
+}
+
 report_tns
 if {$missing} {
     exit 1

@@ -3,6 +3,13 @@
 include = ["signoff/gce_engine.limits.toml", "signoff/gce_engine.sources.toml"]
 design = "build/eco1/design.json"
 
+# Three times every tool's time-out. make signoff runs two sign-offs side by
+# side on the machine's cores, and a gate-level run of the 1,200 MHz grade
+# that passed alone reached the 20-minute limit beside another sign-off
+# (release 2.1's clean build); with both sign-offs sharing the cores a run
+# can take about twice as long as alone, and the third share is margin.
+patience = 3
+
 [files]
 synth = "build/eco1/synth/gce_engine.v"
 def = "build/flow/results/asap7/gce_engine/eco1/6_final.def"

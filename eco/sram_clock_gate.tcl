@@ -210,6 +210,20 @@ proc faster_threshold {master} {
     if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} { return $faster }
     return ""
 }
+# Does a buffer's feed net also clock the ingress input registers? Their
+# clock gate hangs on the port tap, a small buffer whose load sets the
+# ingress window, so a threshold swap of a buffer on it changes the window
+# (run r20: a swapped buffer on the port tap took the clock gates' slew at
+# SS from 183.6 to 188.6 ps and moved the port registers 2.5 ps at FF).
+proc clocks_ports {buffer} {
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[[$iterm getInst] getName] eq "u_ingress.u_input_gate.u_cell"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The kit's gates from the fastest to the slowest at SS, by the delay (ps)
 # from clock to gated clock at 40 ps of input slew into 23 fF, about an SRAM
 # clock pin and its wire, as the kit's tables give it
@@ -226,8 +240,9 @@ set gate_delays {
 # release 2.1's: from the arrival measured on the routed gates, the gate
 # whose delay in the table makes up the difference; where even the fastest
 # gate leaves the macro late, its buffer takes the next faster threshold of
-# the same footprint. Rounds go on until every macro is within 2 ps or no
-# cell changes, at most four, and a last round only reads.
+# the same footprint, unless its feed also clocks the ingress input
+# registers. Rounds go on until every macro is within 2 ps or no cell
+# changes, at most four, and a last round only reads.
 set tolerance 2.0
 set fastest [lindex $gate_delays 0]
 set tried [dict create]
@@ -259,7 +274,7 @@ for {set round 1} {$round <= 5} {incr round} {
         }
         if {$best ne $master} {
             lappend changes $gate $best
-        } elseif {$master eq $fastest && $shift > 0} {
+        } elseif {$master eq $fastest && $shift > 0 && ![clocks_ports $buffer]} {
             set faster [faster_threshold [[$buffer getMaster] getName]]
             if {$faster ne ""} {
                 lappend changes $buffer $faster

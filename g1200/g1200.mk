@@ -7,7 +7,7 @@ G1200_VIEWS := $(G1200)/views
 G1200_SIGNOFF_OUT := build/signoff/g1200
 G1200_STEPS := synth floorplan place check-place place-defs equiv-synth equiv-place cts route eco gds views clock-report
 
-.PHONY: picture g1200-src g1200-layout g1200-signoff g1200-checks g1200-flow-ci g1200-equivalence-ci $(addprefix g1200-,$(G1200_STEPS))
+.PHONY: g1200-src g1200-layout g1200-signoff g1200-checks g1200-flow-ci g1200-equivalence-ci $(addprefix g1200-,$(G1200_STEPS))
 
 # Design file of the grade: release 1.1's, at the grade's period, with the
 # grade's flow settings and functional constraints
@@ -62,9 +62,3 @@ g1200-checks:
 	scripts/check_grid_tracks.tcl --def $(G1200_RESULTS)/6_final.def $(foreach lef,$(FINAL_LEFS),--lef $(lef)) || status=1; \
 	exit $$status
 
-# Picture of the grade's placement for the README: macros named, cells by unit
-picture: g1200-layout
-	$(MAKE) --no-print-directory doc/layout.png
-
-doc/layout.png: $(G1200_RESULTS)/6_final.def scripts/layout_picture.py
-	$(CHECK_PYTHON) scripts/layout_picture.py $< $@ --width 800 $(foreach lef,$(FINAL_LEFS),--lef $(lef))

@@ -139,6 +139,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the cell and macro sizes")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--mark", help="regular expression of instance names to mark with a ring")
+    parser.add_argument("--mark-label", default="marked", help="legend entry of the marked instances")
     options = parser.parse_args()
 
     # Read the placement and the cell sizes
@@ -161,6 +163,9 @@ def main():
     layers["macro"] = layout.layer(60, 0)
     layers["name"] = layout.layer(61, 0)
     layers["die"] = layout.layer(62, 0)
+    layers["mark"] = layout.layer(63, 0)
+    marked = re.compile(options.mark) if options.mark else None
+    marks = []
 
     # Draw the cells by unit and collect the macros
     counts = {}
@@ -179,6 +184,8 @@ def main():
             continue
         unit = units[name] or "other"
         top.shapes(layers[unit]).insert(box)
+        if marked and marked.search(name):
+            marks.append((name, master, box))
         counts[unit] = counts.get(unit, 0) + 1
     print("layout picture: cells " + ", ".join(f"{unit} {count}" for unit, count in sorted(counts.items())))
 
@@ -189,16 +196,27 @@ def main():
         top.shapes(layers["name"]).insert(text)
         print(f"layout picture: macro {short_name(name)} ({name}) at ({box.left:.1f}, {box.bottom:.1f}), label {size:.1f} um")
 
-    # Write the legend below the die, two rows of swatches
+    # Ring each marked instance, 3 um around it, so that a one-cell gate shows
+    if marked:
+        if not marks:
+            sys.exit(f"FAIL: no instance matches {options.mark}")
+        for name, master, box in marks:
+            ring = db.DPolygon(box.enlarged(3.0, 3.0))
+            ring.insert_hole([db.DPoint(p.x, p.y) for p in db.DPolygon(box.enlarged(2.2, 2.2)).each_point_hull()])
+            top.shapes(layers["mark"]).insert(ring)
+            print(f"layout picture: marked {name} ({master}) at ({box.left:.1f}, {box.bottom:.1f})")
+
+    # Write the legend below the die, two rows of swatches, or three with the marks
     outline = db.DBox(*die)
-    entries = [*UNITS, "other"]
-    columns = (len(entries) + 1) // 2
+    entries = [*UNITS, "other"] + (["mark"] if marked else [])
+    rows = 2 if len(entries) <= 8 else 3
+    columns = (len(entries) + rows - 1) // rows
     step = outline.width() / columns
     for index, key in enumerate(entries):
         left = outline.left + (index % columns) * step
         bottom = outline.bottom - 9.0 * (1 + index // columns)
         top.shapes(layers[key]).insert(db.DBox(left, bottom, left + 5.0, bottom + 5.0))
-        text = glyphs(key.replace("_", " ").upper(), 6.0)
+        text = glyphs((options.mark_label if key == "mark" else key).replace("_", " ").upper(), 6.0)
         box = text.bbox()
         top.shapes(layers["name"]).insert(text.moved(round((left + 7.0) / 0.001) - box.left, round(bottom / 0.001) - box.bottom))
     top.shapes(layers["die"]).insert(outline)
@@ -217,7 +235,8 @@ def main():
     styles["macro"] = (0x202020, 0xffffff, 0, 2)
     styles["name"] = (0xffffff, 0xffffff, 0, 0)
     styles["die"] = (0x909090, 0x909090, 1, 1)
-    for key in ["other", *UNITS, "macro", "name", "die"]:
+    styles["mark"] = (0xffffff, 0xffffff, 0, 0)
+    for key in ["other", *UNITS, "macro", "name", "die"] + (["mark"] if marked else []):
         fill, frame, dither, width = styles[key]
         node = lay.LayerProperties()
         info = layout.get_info(layers[key])
@@ -229,7 +248,7 @@ def main():
         node.dither_pattern = dither
         node.width = width
         view.insert_layer(view.end_layers(), node)
-    box = db.DBox(outline.left, outline.bottom - 18.0, outline.right, outline.top).enlarged(2.0, 2.0)
+    box = db.DBox(outline.left, outline.bottom - 9.0 * rows, outline.right, outline.top).enlarged(2.0, 2.0)
     height = max(1, round(options.width * box.height() / box.width()))
     view.zoom_box(box)
     print(f"layout picture: {options.out}, {options.width} x {height} px")

@@ -269,52 +269,58 @@ EXTRACTION_SESSION = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 TIMING_SESSION = sta -no_splash -threads $(NUM_CORES) -exit
 TUNE_ROUNDS := 1 2
 
-$(TUNE_OUT): $(ECO_OUT) flow/extract_spef.tcl flow/ingress_tune.tcl flow/ingress_tune.py flow/apply_swaps.tcl $(SDC_FUNC)
-	rm -rf $(TUNE_DIR)
-	mkdir -p $(TUNE_DIR)
-	DEF_DB=$(ECO_OUT) DEF_OUT=$(TUNE_DIR)/eco.def $(LAYOUT_SESSION) flow/write_def.tcl > $(TUNE_DIR)/write_def.log 2>&1
-	NETLIST_DB=$(ECO_OUT) NETLIST_OUT=$(TUNE_DIR)/eco.v DROP_PORTS= \
-		$(LAYOUT_SESSION) flow/write_netlist.tcl > $(TUNE_DIR)/write_netlist.log 2>&1
-	SPEF_LEFS="$(TUNE_LEFS)" SPEF_DEF=$(TUNE_DIR)/eco.def SPEF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	SPEF_OUT=$(TUNE_DIR)/eco.spef $(EXTRACTION_SESSION) flow/extract_spef.tcl > $(TUNE_DIR)/extract.log 2>&1 \
-		|| (tail -20 $(TUNE_DIR)/extract.log; exit 1)
-	touch $(TUNE_DIR)/swaps.txt
-	for round in $(TUNE_ROUNDS) check; do \
-		pids=; \
-		for corner in slow typical fast; do \
-			TUNE_CORNER=$$corner TUNE_LIBS="$$(case $$corner in slow) echo '$(CORNER_LIBS_slow)';; fast) echo '$(CORNER_LIBS_fast)';; *) echo '$(CORNER_LIBS_typical)';; esac)" \
-			TUNE_NETLIST=$(TUNE_DIR)/eco.v TUNE_DESIGN=$(DESIGN) TUNE_SPEF=$(TUNE_DIR)/eco.spef TUNE_SDC=$(SDC_FUNC) \
-			TUNE_SWAPS=$(TUNE_DIR)/swaps.txt TUNE_OUT=$(TUNE_DIR)/$${round}_$$corner.txt \
-				$(TIMING_SESSION) flow/ingress_tune.tcl > $(TUNE_DIR)/$${round}_$$corner.log 2>&1 & \
-			pids="$$pids $$!"; \
-		done; \
-		for pid in $$pids; do wait $$pid || { tail -20 $(TUNE_DIR)/$${round}_*.log; exit 1; }; done; \
-		grep '^worst slack' $(TUNE_DIR)/$${round}_slow.log $(TUNE_DIR)/$${round}_typical.log $(TUNE_DIR)/$${round}_fast.log; \
-		$(CHECK_PYTHON) flow/ingress_tune.py --slow $(TUNE_DIR)/$${round}_slow.txt --typical $(TUNE_DIR)/$${round}_typical.txt \
-			--fast $(TUNE_DIR)/$${round}_fast.txt \
-			--setup-aim $(TUNE_SETUP_AIM) --hold-aim $(TUNE_HOLD_AIM) \
-			--swaps $(TUNE_DIR)/$$(test $$round = check && echo unused || echo swaps).txt > $(TUNE_DIR)/$${round}_choice.log || exit 1; \
-		tail -1 $(TUNE_DIR)/$${round}_choice.log; \
-	done
+# The tuning itself, from database $(1) to database $(2) in folder $(3), with
+# the setup aim $(4)
+define ingress_tune
+rm -rf $(3)
+mkdir -p $(3)
+DEF_DB=$(1) DEF_OUT=$(3)/eco.def $(LAYOUT_SESSION) flow/write_def.tcl > $(3)/write_def.log 2>&1
+NETLIST_DB=$(1) NETLIST_OUT=$(3)/eco.v DROP_PORTS= \
+	$(LAYOUT_SESSION) flow/write_netlist.tcl > $(3)/write_netlist.log 2>&1
+SPEF_LEFS="$(TUNE_LEFS)" SPEF_DEF=$(3)/eco.def SPEF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+SPEF_OUT=$(3)/eco.spef $(EXTRACTION_SESSION) flow/extract_spef.tcl > $(3)/extract.log 2>&1 \
+	|| (tail -20 $(3)/extract.log; exit 1)
+touch $(3)/swaps.txt
+for round in $(TUNE_ROUNDS) check; do \
 	pids=; \
-	for mode in func shift; do \
-		for corner in slow typical fast; do \
-			TUNE_READING=$$mode TUNE_CORNER=$$corner TUNE_LIBS="$$(case $$corner in slow) echo '$(CORNER_LIBS_slow)';; fast) echo '$(CORNER_LIBS_fast)';; *) echo '$(CORNER_LIBS_typical)';; esac)" \
-			TUNE_NETLIST=$(TUNE_DIR)/eco.v TUNE_DESIGN=$(DESIGN) TUNE_SPEF=$(TUNE_DIR)/eco.spef \
-			TUNE_SDC=$$(test $$mode = func && echo $(SDC_FUNC) || echo $(SDC_SHIFT)) TUNE_SWAPS=$(TUNE_DIR)/swaps.txt TUNE_OUT=/dev/null \
-				$(TIMING_SESSION) flow/ingress_tune.tcl > $(TUNE_DIR)/reading_$${mode}_$$corner.log 2>&1 & \
-			pids="$$pids $$!"; \
-		done; \
+	for corner in slow typical fast; do \
+		TUNE_CORNER=$$corner TUNE_LIBS="$$(case $$corner in slow) echo '$(CORNER_LIBS_slow)';; fast) echo '$(CORNER_LIBS_fast)';; *) echo '$(CORNER_LIBS_typical)';; esac)" \
+		TUNE_NETLIST=$(3)/eco.v TUNE_DESIGN=$(DESIGN) TUNE_SPEF=$(3)/eco.spef TUNE_SDC=$(SDC_FUNC) \
+		TUNE_SWAPS=$(3)/swaps.txt TUNE_OUT=$(3)/$${round}_$$corner.txt \
+			$(TIMING_SESSION) flow/ingress_tune.tcl > $(3)/$${round}_$$corner.log 2>&1 & \
+		pids="$$pids $$!"; \
 	done; \
-	for pid in $$pids; do wait $$pid || { tail -20 $(TUNE_DIR)/reading_*.log; exit 1; }; done; \
-	for mode in func shift; do \
-		for corner in slow typical fast; do \
-			grep '^ingress reading:' $(TUNE_DIR)/reading_$${mode}_$$corner.log || exit 1; \
-		done; \
-	done
-	SWAPS_DB=$(ECO_OUT) SWAPS_FILE=$(TUNE_DIR)/swaps.txt SWAPS_OUT=$@ \
-		$(LAYOUT_SESSION) flow/apply_swaps.tcl > $(TUNE_DIR)/apply.log 2>&1 || (tail -20 $(TUNE_DIR)/apply.log; exit 1)
-	grep '^swaps:' $(TUNE_DIR)/apply.log
+	for pid in $$pids; do wait $$pid || { tail -20 $(3)/$${round}_*.log; exit 1; }; done; \
+	grep '^worst slack' $(3)/$${round}_slow.log $(3)/$${round}_typical.log $(3)/$${round}_fast.log; \
+	$(CHECK_PYTHON) flow/ingress_tune.py --slow $(3)/$${round}_slow.txt --typical $(3)/$${round}_typical.txt \
+		--fast $(3)/$${round}_fast.txt \
+		--setup-aim $(4) --hold-aim $(TUNE_HOLD_AIM) \
+		--swaps $(3)/$$(test $$round = check && echo unused || echo swaps).txt > $(3)/$${round}_choice.log || exit 1; \
+	tail -1 $(3)/$${round}_choice.log; \
+done
+pids=; \
+for mode in func shift; do \
+	for corner in slow typical fast; do \
+		TUNE_READING=$$mode TUNE_CORNER=$$corner TUNE_LIBS="$$(case $$corner in slow) echo '$(CORNER_LIBS_slow)';; fast) echo '$(CORNER_LIBS_fast)';; *) echo '$(CORNER_LIBS_typical)';; esac)" \
+		TUNE_NETLIST=$(3)/eco.v TUNE_DESIGN=$(DESIGN) TUNE_SPEF=$(3)/eco.spef \
+		TUNE_SDC=$$(test $$mode = func && echo $(SDC_FUNC) || echo $(SDC_SHIFT)) TUNE_SWAPS=$(3)/swaps.txt TUNE_OUT=/dev/null \
+			$(TIMING_SESSION) flow/ingress_tune.tcl > $(3)/reading_$${mode}_$$corner.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+done; \
+for pid in $$pids; do wait $$pid || { tail -20 $(3)/reading_*.log; exit 1; }; done; \
+for mode in func shift; do \
+	for corner in slow typical fast; do \
+		grep '^ingress reading:' $(3)/reading_$${mode}_$$corner.log || exit 1; \
+	done; \
+done
+SWAPS_DB=$(1) SWAPS_FILE=$(3)/swaps.txt SWAPS_OUT=$(2) \
+	$(LAYOUT_SESSION) flow/apply_swaps.tcl > $(3)/apply.log 2>&1 || (tail -20 $(3)/apply.log; exit 1)
+grep '^swaps:' $(3)/apply.log
+endef
+
+$(TUNE_OUT): $(ECO_OUT) flow/extract_spef.tcl flow/ingress_tune.tcl flow/ingress_tune.py flow/apply_swaps.tcl $(SDC_FUNC)
+	$(call ingress_tune,$(ECO_OUT),$@,$(TUNE_DIR),$(TUNE_SETUP_AIM))
 	cp $@ $(RESULTS)/5_route.odb
 
 # Final database, DEF and GDS merged from it, and the own layer check

@@ -47,9 +47,10 @@ $(G1200_ECO1_NETLIST): $(G1200_ECO1_SRC)/.applied $(G1200_SDC_FUNC) tools/synth.
 # variant of the grade, named power so as not to share release 1.1's
 # variant name in the grade's flow folders
 g1200-eco1: g1200-layout
-	$(MAKE) --no-print-directory $(G1200_ECO1_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory $(G1200_ECO1_RESULTS)/5_4_sram_clock_gate.odb
+	$(MAKE) --no-print-directory GRADE=1200 $(G1200_ECO1_RESULTS)/5_route.odb
 
-$(G1200_ECO1_RESULTS)/5_route.odb: $(G1200_RESULTS)/6_final.odb eco/sram_clock_gate.tcl $(ECO_HOOKS) \
+$(G1200_ECO1_RESULTS)/5_4_sram_clock_gate.odb: $(G1200_RESULTS)/6_final.odb eco/sram_clock_gate.tcl $(ECO_HOOKS) \
 		$(G1200_SDC_FUNC) $(SDC_SHIFT)
 	mkdir -p $(G1200_ECO1_RESULTS) $(G1200_ECO1_LOGS)
 	ECO_START=$(G1200_RESULTS)/6_final.odb ECO_OUT=$@ ECO_REPORTS=$(G1200_ECO1_LOGS) \
@@ -60,6 +61,22 @@ $(G1200_ECO1_RESULTS)/5_route.odb: $(G1200_RESULTS)/6_final.odb eco/sram_clock_g
 		|| (tail -30 $(G1200_ECO1_LOGS)/5_sram_clock_gate.log; exit 1)
 	cp $(G1200_RESULTS)/5_route.sdc $(G1200_ECO1_RESULTS)/5_route.sdc
 	grep -E '^sram clock gate: |^worst slack|^tns' $(G1200_ECO1_LOGS)/5_sram_clock_gate.log
+
+# Release 2.1's ingress tuning stage again on the gated layout, aiming at
+# release 2.1's sign-off setup of +3.7 ps. The ECO reroutes the nets at the
+# SRAM clock buffers, and the port tap beside three of them loses 0.4 fF of
+# coupling, so the ingress registers' clock comes 1.4 ps earlier at SS and
+# the worst ingress input gives up 1.9 ps of setup (run r20, layout D). The
+# stage reads the worst ingress setup at SS 0.72 to 0.82 ps above sign-off on
+# the same layout, whose constraints choose another reference register, so
+# its aim is release 2.1's +3.74 ps plus the larger difference, 0.82 ps,
+# rounded up.
+G1200_ECO1_TUNE_SETUP_AIM := 4.6
+
+$(G1200_ECO1_RESULTS)/5_route.odb: $(G1200_ECO1_RESULTS)/5_4_sram_clock_gate.odb flow/extract_spef.tcl \
+		flow/ingress_tune.tcl flow/ingress_tune.py flow/apply_swaps.tcl $(G1200_SDC_FUNC) eco/g1200_eco1.mk
+	test "$(GRADE)" = 1200
+	$(call ingress_tune,$<,$@,$(G1200_ECO1)/tune,$(G1200_ECO1_TUNE_SETUP_AIM))
 
 # Final database, DEF, netlist and GDS through the flow's last steps, in the
 # grade's flow

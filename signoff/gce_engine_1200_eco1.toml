@@ -15,6 +15,15 @@ synth = "build/g1200_eco1/synth/gce_engine.v"
 def = "build/g1200/flow/results/asap7/gce_engine/power/6_final.def"
 gds = "build/g1200/flow/results/asap7/gce_engine/power/6_final.gds"
 
+# The ECO's own goal, beyond the grade's 75.7 mW: release 1.1's 70.3 mW, at
+# which the grade draws no more than the current a rail that the chip's grid
+# was sized for. Set from the trial of the gates on release 2.1's layout,
+# which sign-off's power check read at 46.2 mW against release 2.1's
+# 76.2 mW (run r20).
+[[goal]]
+figure = "power_mw"
+max = 70.3
+
 # The ECO starts from release 2.1's final layout and keeps its placement,
 # pins, pin order and outline. Each SRAM's clock gate goes behind the SRAM's
 # clock buffer, so no start cell is moved or removed.

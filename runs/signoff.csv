@@ -28,21 +28,43 @@ gce_engine_1200,bench_and_latency_cycles,27
 gce_engine_1200,bench_label_interval_cycles,5
 gce_engine_1200,bench_round_units,2
 gce_engine_1200,bench_xor_dependent_cycles,1
-gce_engine_1200,cell_area_um2,8358.2
+gce_engine_1200,cell_area_um2,8493.37
 gce_engine_1200,core_area_um2,37365.3
 gce_engine_1200,die_area_um2,39041.6
 gce_engine_1200,excepted_endpoints,20
 gce_engine_1200,exceptions,12
-gce_engine_1200,hold_slack_ns,0.003628
+gce_engine_1200,hold_slack_ns,0.009274
 gce_engine_1200,labels_per_us,240.01
 gce_engine_1200,max_delays_ns,5.8333
 gce_engine_1200,period_ns,0.8333
-gce_engine_1200,power_mw,75.645
+gce_engine_1200,power_mw,76.1775
 gce_engine_1200,round_units_built,2
-gce_engine_1200,setup_slack_ns,0.001651
+gce_engine_1200,setup_slack_ns,0.003737
 gce_engine_1200,synth_cells,40637
 gce_engine_1200,timed_endpoints,57362
-gce_engine_1200,wire_length_um,594205
+gce_engine_1200,wire_length_um,592013
+gce_engine_1200_eco1,and_gates_per_us,60.0024
+gce_engine_1200_eco1,and_latency_by_units,63
+gce_engine_1200_eco1,bench_and_interval_cycles,20
+gce_engine_1200_eco1,bench_and_latency_cycles,27
+gce_engine_1200_eco1,bench_label_interval_cycles,5
+gce_engine_1200_eco1,bench_round_units,2
+gce_engine_1200_eco1,bench_xor_dependent_cycles,1
+gce_engine_1200_eco1,cell_area_um2,8501.86
+gce_engine_1200_eco1,core_area_um2,37365.3
+gce_engine_1200_eco1,die_area_um2,39041.6
+gce_engine_1200_eco1,excepted_endpoints,20
+gce_engine_1200_eco1,exceptions,12
+gce_engine_1200_eco1,hold_slack_ns,0.009274
+gce_engine_1200_eco1,labels_per_us,240.01
+gce_engine_1200_eco1,max_delays_ns,5.8333
+gce_engine_1200_eco1,period_ns,0.8333
+gce_engine_1200_eco1,power_mw,46.2133
+gce_engine_1200_eco1,round_units_built,2
+gce_engine_1200_eco1,setup_slack_ns,0.001844
+gce_engine_1200_eco1,synth_cells,40558
+gce_engine_1200_eco1,timed_endpoints,57384
+gce_engine_1200_eco1,wire_length_um,592244
 gce_engine_eco1,and_interval_by_units,40
 gce_engine_eco1,and_latency_by_units,63
 gce_engine_eco1,bench_and_interval_cycles,20

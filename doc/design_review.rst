@@ -382,3 +382,127 @@ the mean at FF; they sit 9.8 to 14.6 ps ahead of it, so 258 of the 261
 miss the aim's range by up to 4.6 ps on the early side, which costs setup
 at SS only where the same registers are early there too, and they are 12.0
 to 20.8 ps late there. That miss stands in ``tb/pending``.
+
+Release 2.2: the grade's power
+==============================
+
+The findings below hold for the plan of release 2.2 as first written,
+which recovered power in the cells, and for the plan that replaced it,
+which gates the SRAM clocks. They come from reading and arithmetic against
+the plan, the grade's limits, release 2.1's RTL, SRAM views, flow settings
+and run records. Each fix went into the plan as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A longer tree costs ingress hold at SS as well as setup: hold at SS
+       is d - 0.1 M - 1.05 o - 8 - hold time, so a tree at release 2.0's
+       370 ps costs 6.1 ps of setup, and paying it by offset leaves about
+       2.4 ps of hold at SS; with setup held, the SS mean is capped near
+       343 ps.
+     - High
+     - Release 2.1's tree is kept; the cap stands for any later tree work.
+     - Run r20: sign-off's ingress setup and hold at SS on the ECO's
+       layout, against release 2.1's +3.7 and +15.2 ps
+   * - P2
+     - A 60 ps clock slew aim at SS needs more drive and so more clock
+       power; release 2.1 reads 120.4 ps at an SRAM pin and 183.6 ps at a
+       clock gate's at SS, while sign-off's 60 ps limit is read at TT.
+     - High
+     - No clock pin's slew at SS worse than release 2.1's; sign-off's limit
+       as it stands.
+     - Run r20: the clock report's largest slew at register, SRAM and gate
+       pins at SS and FF, and sign-off's clocks check at TT
+   * - P3
+     - A power estimate at placement cannot see the threshold and hold cell
+       levers: layouts B3 and B4 share tree and route and read 76.8 and
+       76.18 mW.
+     - Medium
+     - The saving is judged with sign-off's own power check on a trial.
+     - Run r20: the trial with the gates in place, read by sign-off's
+       power check with its own output folder
+   * - P4
+     - The cells' levers cannot reach the aim: undoing both of release
+       2.1's causes returns about 75.65 mW, and thresholds and leakage have
+       a tenth of a mW left.
+     - Medium
+     - Each SRAM's clock gated by its access enable, since 95% of the
+       SRAMs' 37.24 mW is clock-pin power.
+     - Run r20: sign-off's power split before and after the ECO
+   * - P5
+     - An RTL patch would be signed off against release 1.1's sources, or
+       miss its faults, if the grade's design file, faults and extra
+       benches pointed at release 1.1's patched copy.
+     - Medium
+     - The grade's own patched copy, with the configuration's design file,
+       faults and extra benches pointed at it.
+     - Runs r20 and r21: sign-off and ``--release`` of
+       ``gce_engine_1200_eco1`` (faults, mutants); release 1.1's sign-off
+       in ``make signoff``
+   * - P6
+     - The gate's enable has less setup than ``ce_in``: it is timed at the
+       gate's clock pin, ahead of the SRAM's by the gate's delay, against a
+       larger setup time, and release 2.1's threshold recovery left paths at
+       +10 ps.
+     - High
+     - Each enable budgeted at the gate's pin from the kit's tables; every
+       ``ce_in`` read first; thresholds given back to a short enable's
+       logic.
+     - Run r20: setup at SS to each ``ce_in`` before and to each gate's
+       enable after
+   * - P7
+     - The SRAMs' advance cannot be kept by sizing alone: the gate adds at
+       least 10 ps at SS, and an SRAM at release 2.1's lowest advance of
+       35.4 ps would fall to 16.6 to 25.1 ps.
+     - Medium
+     - Feed net, buffer and gate chosen together; replaced start cells
+       listed in the frozen exceptions.
+     - Run r20: the clock report's SRAM advance at SS and FF, sign-off's
+       hold at the macro inputs in both modes, its frozen check
+   * - P8
+     - A spread among the label banks' clocks is paid by the XOR forward
+       path: the 30 to 55 ps window lets a read bank sit 25 ps behind a
+       result bank, where release 2.1's spread is at most 13.4 ps.
+     - Medium
+     - The label banks' SS arrivals kept within 3 ps of release 2.1's.
+     - Run r20: the XOR forward group before and after, with each bank's
+       arrival and advance
+   * - P9
+     - A label bank's enable is high while an instruction stalls at issue,
+       since ``ls_enable`` carries none of the fire terms.
+     - Low
+     - Stall cycles counted in the duty; the enable not narrowed.
+     - Run r20: the measured duty of each SRAM at the workload and in the
+       backpressure run
+
+The covering runs gave these results (run r20, and run r21 for the
+release). P1: sign-off reads the ingress at +3.9 ps of setup and +16.0 ps
+of hold at SS on layout E, against +3.7 and +15.2 ps; on layout D, before
+the tuning stage ran again, the setup was +1.8 ps, the port tap having lost
+coupling to the rerouted SRAM clock nets. P2: the largest clock pin slew at
+SS is 82.0 ps at a register or SRAM pin and 180.4 ps at a clock gate's
+(release 2.1: 120.4 and 183.6 ps), and sign-off's clocks check passed at
+42.4 ps at TT. P3: the trial read 46.22 mW, and the gated clock nets carry
+the enables' activity in sign-off's reading, so the saving is claimed. P4:
+the split is clock 2.41 to 2.34, sequential 4.86 to 4.85, combinational
+5.67 to 5.60 and SRAM Liberty power 37.24 to 7.43 mW, 76.18 to 46.21 mW in
+all. P5: the configuration's design file, both extra benches and every
+planted fault in the sources name the grade's patched copy
+(``build/g1200_eco1/src``), and the layout faults its own layout; the full
+sign-off caught 11 of 11 faults (the rest are planted only at a release), the two mutant checks passed, and release 1.1's sign-off is
+unchanged. P6: every ``ce_in`` read 67.9 ps or more before, every enable
+keeps 57.4 ps or more at its gate after, and no enable needed a threshold
+back. P7: every SRAM is 31.9 to 46.6 ps ahead at SS and 7.9 to 57.0 ps at
+FF, hold is 9.3 ps or more everywhere, the frozen check passed with no
+exception, and six SRAM buffers took a faster threshold in place. P8: the
+banks' SS arrivals moved +0.3, +0.2, -1.6 and -1.5 ps, and the XOR forward
+group has +8.6 ps against +10.2 ps. P9: the label banks are enabled on
+16.1 to 19.8% of the workload's cycles and 18.4 to 20.6% of the
+backpressure run's.

@@ -583,3 +583,56 @@ to the mux at the middle of the core. The tree's mean insertion delay is
 the skew among the registers 73.7 and 59.4 ps (46.0 and 32.6 ps). The
 views carry the new tree's latencies; a chip that balanced its own tree
 to release 2.0's latency has to balance it again.
+
+Release 2.2: the grade's SRAM clocks gated
+==========================================
+
+Release 2.2 is release 2.1 with each SRAM's clock gated by its own access
+enable, in release 2.1's die, pins, pin order, feed points and tree, with
+the same views under the same names. Its function at the ports is release
+2.1's; a macro that is not accessed in a cycle sees no clock edge and keeps
+its last read data, which no port shows.
+
+Power
+-----
+
+The grade draws 46.2 mW at the workload in sign-off (run r20, layout D):
+clock 2.3, sequential 4.8, combinational 5.6 and macro 33.4 mW (the SRAMs'
+own 7.4 mW and the specification's 26 mW of memory-table power), with
+1.4 mW of leakage within these. That is 66.0 mA on each rail at 0.7 V,
+against release 2.1's 108.8 mA and the 100.4 mA for which the chip's grid
+was sized at release 1.1. The SRAM figure is an estimate: it rests on the
+SRAM views, which charge the clock pin at every edge, and a compiled memory
+that gates its own clock when disabled would save less, so a chip budget
+should keep release 1.1's 100.4 mA until the memories are known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Current
+     - Block's drop
+     - Left to the chip
+   * - VDD
+     - 66.0 mA
+     - 1.44% (10.1 mV)
+     - 1.56% (10.9 mV)
+   * - VSS
+     - 66.0 mA
+     - 1.16% (8.1 mV)
+     - 1.84% (12.9 mV)
+
+A chip grid that uses the whole of release 1.1's share (VDD 0.66%, VSS
+1.07% at 100.4 mA) drops 0.43% on VDD and 0.70% on VSS at release 2.2's
+current, within what the grade leaves it. At release 1.1's 100.4 mA, which
+the memories may yet reach, it drops release 1.1's 0.66% and 1.07%.
+
+Timing at the ports
+-------------------
+
+The ingress inputs keep +3.9 ps of setup and +16.0 ps of hold at SS, and
+the least hold in the block is 9.3 ps at FF, as in release 2.1 (run r20,
+layout E). The port registers sit 10 to 19 ps after the registers' mean
+clock arrival at SS and 11 to 15 ps before it at FF, within sign-off's
+41.7 ps port window. The views carry the new figures; the tree's mean
+insertion delay, 309.1 ps at SS and 196.7 ps at FF, is release 2.1's.

@@ -1491,3 +1491,213 @@ Runs
        layouts A to B4, sign-off of layout B4
    * - r19
      - Release 2.1: a clean build of the three releases and the release run
+
+Release 2.2: the grade's SRAM clocks gated by their access enables
+===================================================================
+
+Release 2.1 keeps 8 ps of hold at every endpoint but draws 76.2 mW at the
+workload against the grade's goal of 75.7 mW, and 108.8 mA a rail where the
+chip's grid was sized for release 1.1's 100.4 mA. Release 2.2 gates each
+SRAM's clock by its own access enable, as a power ECO on release 2.1's
+routed database. Function, placement, tree, closure, outline, pins, pin
+order, feed points, grid, limits and the testbench are release 2.1's.
+
+The SRAMs' clock power
+----------------------
+
+Of release 2.1's 63.2 mW of macro power, 37.2 mW is the SRAM views' own and
+26 mW the memory table's fixed figure. Each of the three SRAM views charges
+1.345 energy units at every rising and every falling edge of its clock pin,
+with no condition on ``ce_in``, so the eleven macros draw 3.23 mW each,
+about 35.5 mW in all, whether or not they are accessed. The cells' 12.9 mW
+could give back a few tenths of a mW at most (release 2.1's three attempts
+are in ``tb/pending``). A macro whose clock is gated draws its clock-pin
+power only on the cycles with ``ce`` high.
+
+Every figure in this section that rests on the SRAM views' clock-pin power
+is an estimate: a compiled memory that gates its own clock when disabled
+would save less than the views say.
+
+Enable duty
+~~~~~~~~~~~
+
+``make sram-duty`` counts, over whole runs of the engine bench at
+0.8333 ns, the cycles in which each wrapper's ``ce`` is high, stall cycles
+included (run r20, release 1.1's RTL; the patched RTL gives the same
+counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Workload
+     - Backpressure
+   * - seeds
+     - 10.4%
+     - 9.9%
+   * - tile0 and tile1 (one enable)
+     - 20.6%
+     - 22.4%
+   * - tile2 and tile3 (one enable)
+     - 19.4%
+     - 7.0%
+   * - bank0 / bank1 / bank2 / bank3
+     - 19.5 / 19.8 / 16.1 / 19.5%
+     - 19.9 / 20.6 / 18.4 / 19.5%
+   * - reorder0 and reorder1
+     - 6.5%
+     - 2.6%
+
+A label bank's ``ce`` stays high while an instruction waits at issue with
+its operands in the banks, because ``ls_enable`` carries none of the fire
+terms; the counts include those cycles. The enable is not narrowed to the
+fire terms, because that would lengthen the enable path, which is the one
+that binds below.
+
+The change
+----------
+
+The RTL change is a patch of its own, ``eco/sram_clock_gate.patch``, applied
+after the correction order patch to the grade's own copy of the sources:
+each SRAM wrapper gains a ``gce_clock_gate`` between its clock input and the
+macro's clock pin, enabled by the ``ce`` that drives ``ce_in``, with the
+unit's ``scan_en`` as test enable, so scan shift clocks the SRAMs as
+before. A macro that sees no edge keeps its last read data on ``rd_out``,
+where the model of an edge with ``ce_in`` low gives unknown data; every
+consumer samples read data only in the cycle after an edge with ``ce``
+high, and the locked testbench passes unchanged on the patched RTL and on
+every netlist. Releases 1.0, 1.1 and 2.1 keep their sources.
+
+The enable budget at the gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The enable is timed at the gate's own clock pin, which is ahead of the
+SRAM's clock pin by the gate's delay, and against the gate's own enable
+setup, which for the sizes that drive an SRAM pin is larger than the
+SRAM's at ``ce_in``. The ECO budgets each enable at its gate from the kit's
+timing tables for the size it chose, reading the enable's slack at the gate
+after sizing, and gives thresholds of the same footprint back to an
+enable's logic where it reads less than 10 ps. Release 2.1's ``ce_in``
+slacks at SS were 67.9 (tile1) to 289.8 ps (bank2), and no enable needed a
+threshold back. On the final layout each enable has 26.9 (reorder0) to
+63.3 ps (reorder1) less at its gate than at ``ce_in``, and keeps 57.4
+(reorder0) to 246.8 ps (bank2) at the gate at SS (run r20).
+
+The ECO
+~~~~~~~
+
+``eco/sram_clock_gate.tcl`` runs on release 2.1's final database and finds
+every object by query. Each SRAM's clock buffer of release 2.1 stays where
+it is, with its feed net and its load on that net; the gate goes behind it,
+between the buffer's output and the macro, so no register's clock and no
+tap's load changes by a cell. (Gates put in the buffers' places loaded the
+taps with their larger clock pins and moved the port registers and the
+reference register of the port budgets: run r20, layout A.) The ECO then
+sizes each gate and its threshold from a table of the kit's gates, ordered
+by their SS delay into an SRAM pin, so that the SRAM's SS clock arrival
+stays within 2 ps of release 2.1's; where even the fastest gate leaves an
+SRAM late, its buffer takes the next faster threshold of the same
+footprint, unless the buffer's feed also carries the ingress input
+registers' clock gate, whose tap sets the ingress window. Setup and hold
+are repaired with release 2.1's margins (2 ps, 8 ps) on the nets into the
+macros and the gates alone, with every start cell and every other net held,
+so that no path the ECO did not touch gains a buffer.
+
+The gates' sizes: ICGx8DC SLVT for seeds, tile0, tile1, tile3, bank0,
+bank2 and bank3, ICGx6p67DC SLVT for bank1, ICGx5 SLVT for reorder0, ICGx4
+LVT for tile2 and ICGx3 LVT for reorder1. Six SRAM buffers (seeds, tile0,
+tile3, bank1, bank2, bank3) take SLVT in place of LVT; no start cell is
+moved or removed, so the ``[frozen]`` table of ``gce_engine_1200_eco1``
+lists no exception.
+
+The ECO reroutes the nets at the SRAM clock buffers, and the port tap,
+which feeds three of them, lost 0.4 fF of coupling: the ingress registers'
+clock came 1.4 ps earlier at SS, and sign-off read the worst ingress setup
+at +1.8 ps (run r20, layout D). Release 2.1's ingress tuning stage then runs
+again on the ECO's database, aiming at release 2.1's +3.7 ps plus the
+stage's measured 0.82 ps over sign-off's reading (4.6 ps), and chooses 23
+threshold swaps of the same footprint on the ingress input paths.
+
+Advance and the label banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock stays 30 to 55 ps ahead of its driving registers' mean at
+SS: 31.9 (tile3) to 46.6 ps (tile2), against release 2.1's 35.4 to
+48.8 ps. The four label banks keep their SS arrivals within 3 ps of release
+2.1's (bank0 +0.3, bank1 +0.2, bank2 -1.6, bank3 -1.5 ps), because the XOR
+forward path, from one bank's read data into another's write data, pays
+for any spread among them. It has +8.6 ps against release 2.1's +10.2 ps:
+the gate is a stage of the capture clock that the launch bank does not
+share, and the 5% derates act on it.
+
+Results
+-------
+
+.. list-table:: Release 2.2 against release 2.1, sign-off's figures unless the row says otherwise
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (run r18, layout B4)
+     - Release 2.2 (run r20, layout E)
+   * - Setup, mode func, SS / TT / FF
+     - +3.7 / +49.7 / +76.2 ps
+     - +3.9 / +49.7 / +73.8 ps
+   * - Hold, mode func, SS / TT / FF
+     - +15.2 / +15.0 / +9.3 ps
+     - +16.0 / +15.0 / +9.3 ps
+   * - Hold, mode shift, SS / TT / FF
+     - +17.6 / +15.0 / +9.3 ps
+     - +18.4 / +15.0 / +9.3 ps
+   * - Worst ingress input, setup at SS / hold at SS
+     - +3.7 / +15.2 ps
+     - +3.9 / +16.0 ps
+   * - Worst enable at SS (path groups): ``ce_in`` / at the gate
+     - +67.9 ps (tile1) / no gate
+     - +84.3 ps (reorder0) / +57.4 ps (reorder0)
+   * - XOR forward at SS (path groups)
+     - +10.2 ps
+     - +8.6 ps
+   * - SRAM clock advance, SS / FF
+     - 35.4 to 48.8 ps / not read
+     - 31.9 to 46.6 / 7.9 to 57.0 ps
+   * - Mean insertion delay, SS / FF
+     - 309.2 / 196.8 ps
+     - 309.1 / 196.7 ps
+   * - Skew, SS / FF
+     - 73.7 / 59.4 ps
+     - 68.8 / 55.1 ps
+   * - Largest clock pin slew at SS, register or SRAM / clock gate
+     - 120.4 / 183.6 ps
+     - 82.0 / 180.4 ps
+   * - Power (clock, sequential, combinational, macro)
+     - 76.2 mW (2.4, 4.9, 5.7, 63.2)
+     - 46.2 mW (2.3, 4.8, 5.6, 33.4), an estimate
+   * - Drop, VDD / VSS
+     - 2.52% / 2.09%
+     - 1.44% / 1.16%
+
+The power and drop figures of release 2.2 are layout D's full sign-off
+(run r20); layout E differs from D by 23 threshold swaps on the ingress
+input paths, and the release's clean build gives E's own (README,
+Releases). The saving is 30.0 mW, of which the SRAMs' Liberty power gives
+29.8 mW, 37.2 down to 7.4 mW. The grade now draws less than release 1.1's
+70.3 mW, so the rails carry less than the 100.4 mA for which the chip's grid
+was sized (the integration notes give the figures). Setup, hold and the
+ingress keep release 2.1's room and the advance stays in its window; the
+tree's three aims stay missed, as in release 2.1, and stand in
+``tb/pending`` with release 2.2's figures.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Records
+   * - r20
+     - The before figures, the trial read by sign-off's power check,
+       layouts A to E, sign-off of layout D and the timing checks of E
+   * - r21
+     - Release 2.2: a clean build of the four releases and the release run

@@ -9,7 +9,9 @@ reason from a report, a review or a failing test. Release 1.1 changes the RTL on
 through ``eco/correction_order.patch``, applied to a copy, and its layout is
 an ECO on release 1.0's (run r12). Release 2.0 lays out release 1.1's
 sources afresh at 1,200 MHz (runs r14 to r17), and release 2.1 lays that
-placement out again on a designed clock tree (runs r18 and r19).
+placement out again on a designed clock tree (runs r18 and r19). Release
+2.2 gates the grade's SRAM clocks by their enables, as an ECO on release
+2.1's layout through ``eco/sram_clock_gate.patch`` (runs r20 and r21).
 
 Each row is a run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derate and 30 ps setup uncertainty, read from the flow's
@@ -225,3 +227,14 @@ of each run is in the file that the first column names.
      - 0
      - 40,637 synthesized, 47,243 placed
      - 8,493.4
+   * - `r20 <r20_g1200_sram_clock_gates.rst>`_
+     - b11e37b (layout D), f7204df (layout E), working build
+     - SRAM clock gate ECO on release 2.1: before figures, power trial,
+       layouts A to E, SIGNOFF PASS of D, timing checks of E
+     - +3.9 (sign-off, E); +1.8 (sign-off, D)
+     - 0
+     - +9.3 (sign-off)
+     - not rerun (release 2.1's route, ECO nets routed incrementally)
+     - 0 (D)
+     - 40,558 synthesized, 47,281 placed (D)
+     - 8,501.9 (D)

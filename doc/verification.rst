@@ -449,6 +449,35 @@ The ingress tuning stage of the grade's flow (``flow/ingress_tune.tcl``,
 judges its result. Its last reading of the tuned layout gave +1.0 ps of setup
 and +3.3 ps of hold, where sign-off read +1.7 ps and +3.6 ps.
 
+Release 2.2: the SRAM clock gates
+=================================
+
+Release 2.2's RTL change, ``eco/sram_clock_gate.patch``, puts a
+``gce_clock_gate`` in each SRAM wrapper. It adds no port and no function,
+so the locked testbench runs unchanged: ``signoff/gce_engine_1200_eco1.toml``
+runs it on the grade's patched copy of the sources and on every netlist of
+the ECO's layout, with the same two extra benches. The clock gate check of
+the first extra bench binds into every ``gce_clock_gate``, the eleven new
+ones among them, in four runs of the engine bench. Layout D's sign-off ran
+the engine bench 16 of 16, the gate-level runs 24 of 24 and the two mutant
+checks, and caught its 11 planted faults (run r20); the release run plants
+the rest.
+
+A macro that sees no clock edge keeps its last read data, where the model
+of an edge with ``ce_in`` low gives unknown data. The bench passes on both,
+so it shows that no consumer samples read data of a cycle with ``ce`` low,
+and nothing more. A mutant that ties an enable high changes only an idle
+SRAM's pins and so cannot be caught at the ports; the configuration's
+mutant check runs on the patched sources as it does on release 1.1's.
+
+``make sram-duty`` (``scripts/sram_duty.sv``, ``scripts/duty.mk``) binds a
+counter into the three SRAM wrappers and counts, from the first edge after
+a complete reset, every cycle and the cycles with the wrapper's ``ce``
+high, in whole runs of the engine bench in the four-state simulator. A
+failing test, a missing or repeated SRAM, an empty count or an unknown
+enable fails it; each was seen failing once (a bind to a misspelt wrapper,
+a test that does not exist, a reset held low, an enable tied to X).
+
 Known gaps
 ==========
 
@@ -464,6 +493,10 @@ Known gaps
 - The clock gate check runs on the RTL only. The netlists hold no
   ``gce_clock_gate``, and the flattened netlists that sign-off simulates
   hold no ICG cell either.
+- Release 2.2's bench cannot tell a gated SRAM clock from an ungated one at
+  the ports; that each gate follows its enable rests on the clock gate
+  check on the RTL, the equivalence proofs and the duty that sign-off's
+  power check reads from the gated clock nets.
 - The scan shift simulation has no delays, so shift timing rests on static
   timing in mode ``shift``. Capture is not simulated.
 - The check of the configuration packet against the hash latency works at the

@@ -596,7 +596,8 @@ its last read data, which no port shows.
 Power
 -----
 
-The grade draws 46.2 mW at the workload in sign-off (run r20, layout D):
+The grade draws 46.2 mW at the workload in sign-off (run r21, as layout D
+read in run r20):
 clock 2.3, sequential 4.8, combinational 5.6 and macro 33.4 mW (the SRAMs'
 own 7.4 mW and the specification's 26 mW of memory-table power), with
 1.4 mW of leakage within these. That is 66.0 mA on each rail at 0.7 V,

@@ -1638,7 +1638,7 @@ Results
 
    * - Figure
      - Release 2.1 (run r18, layout B4)
-     - Release 2.2 (run r20, layout E)
+     - Release 2.2 (runs r20 and r21, layout E)
    * - Setup, mode func, SS / TT / FF
      - +3.7 / +49.7 / +76.2 ps
      - +3.9 / +49.7 / +73.8 ps
@@ -1676,10 +1676,10 @@ Results
      - 2.52% / 2.09%
      - 1.44% / 1.16%
 
-The power and drop figures of release 2.2 are layout D's full sign-off
-(run r20); layout E differs from D by 23 threshold swaps on the ingress
-input paths, and the release's clean build gives E's own (README,
-Releases). The saving is 30.0 mW, of which the SRAMs' Liberty power gives
+The power, drop and timing figures of release 2.2 are layout E's, from
+its sign-off in the release's clean build (run r21), where power and drop
+read as on layout D (run r20); E differs from D by 23 threshold swaps on
+the ingress input paths. The saving is 30.0 mW, of which the SRAMs' Liberty power gives
 29.8 mW, 37.2 down to 7.4 mW. The grade now draws less than release 1.1's
 70.3 mW, so the rails carry less than the 100.4 mA for which the chip's grid
 was sized (the integration notes give the figures). Setup, hold and the

@@ -59,9 +59,9 @@ gce_engine_1200_eco1,hold_slack_ns,0.009274
 gce_engine_1200_eco1,labels_per_us,240.01
 gce_engine_1200_eco1,max_delays_ns,5.8333
 gce_engine_1200_eco1,period_ns,0.8333
-gce_engine_1200_eco1,power_mw,46.2133
+gce_engine_1200_eco1,power_mw,46.2138
 gce_engine_1200_eco1,round_units_built,2
-gce_engine_1200_eco1,setup_slack_ns,0.001844
+gce_engine_1200_eco1,setup_slack_ns,0.003865
 gce_engine_1200_eco1,synth_cells,40558
 gce_engine_1200_eco1,timed_endpoints,57384
 gce_engine_1200_eco1,wire_length_um,592244

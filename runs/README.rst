@@ -238,3 +238,14 @@ of each run is in the file that the first column names.
      - 0 (D)
      - 40,558 synthesized, 47,281 placed (D)
      - 8,501.9 (D)
+   * - `r21 <r21_release22.rst>`_
+     - 608dc1a (release 2.2; clean build of fc8edeb)
+     - clean build of the four releases, make signoff, release run and
+       record run of release 2.2, SIGNOFF PASS
+     - +3.9 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - release 2.1's route, ECO nets routed incrementally
+     - 0
+     - 40,558 synthesized, 47,281 placed
+     - 8,501.9

@@ -183,6 +183,9 @@ check-place: synth
 # DEFs of the floorplan, global placement and detailed placement, for
 # sign-off's early run and the own checks
 place-defs: place
+	$(MAKE) --no-print-directory $(RESULTS)/3_place.def
+
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/write_def.tcl
 	for stage in 2_floorplan 3_3_place_gp 3_place; do \
 		DEF_DB=$(RESULTS)/$$stage.odb DEF_OUT=$(RESULTS)/$$stage.def \
 			$(LAYOUT_SESSION) flow/write_def.tcl > $(BUILD)/write_def_$$stage.log 2>&1 || exit 1; \
@@ -333,7 +336,14 @@ gds: eco
 # corner, each corner in a session of its own
 VIEW_SDC := $(VIEWS)/$(DESIGN)_views.sdc
 
+# The views are written once for each final GDS, so that make signoff's
+# second pass finds them made
+VIEW_INPUTS := flow/write_views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
 views: gds
+	$(MAKE) --no-print-directory $(VIEWS)/.made
+
+$(VIEWS)/.made: $(RESULTS)/6_final.gds $(VIEW_INPUTS)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
@@ -341,6 +351,7 @@ views: gds
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_SDC)
 	$(foreach corner,$(CORNER_NAMES),$(call write_views,$(corner),$(if $(filter slow,$(corner)),1,0)))
 	ls -l $(VIEWS)
+	touch $@
 
 # Arguments: corner, whether to write the corner-free views, and optionally
 # the views folder and the results folder

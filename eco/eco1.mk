@@ -72,6 +72,9 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_route.odb
 
 # Hand-off views of the ECO, each corner in a session of its own
 eco1-views: eco1-gds
+	$(MAKE) --no-print-directory $(ECO1_VIEWS)/.made
+
+$(ECO1_VIEWS)/.made: $(ECO1_RESULTS)/6_final.gds $(VIEW_INPUTS)
 	rm -rf $(ECO1_VIEWS)
 	mkdir -p $(ECO1_VIEWS)
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_VIEWS)/$(DESIGN).gds
@@ -79,6 +82,7 @@ eco1-views: eco1-gds
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(ECO1_VIEWS)/$(DESIGN)_views.sdc
 	$(foreach corner,$(CORNER_NAMES),$(call write_views,$(corner),$(if $(filter slow,$(corner)),1,0),$(ECO1_VIEWS),$(ECO1_RESULTS)))
 	ls -l $(ECO1_VIEWS)
+	touch $@
 
 # Sign-off of the ECO, then the own scripts on its layout
 eco1-signoff: eco1-views eco1-synth

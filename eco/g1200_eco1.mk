@@ -92,6 +92,10 @@ $(G1200_ECO1_RESULTS)/6_final.gds: $(G1200_ECO1_RESULTS)/5_route.odb
 
 # Hand-off views of the ECO, each corner in a session of its own
 g1200-eco1-views: g1200-eco1-gds
+	$(MAKE) --no-print-directory GRADE=1200 $(G1200_ECO1_VIEWS)/.made
+
+$(G1200_ECO1_VIEWS)/.made: $(G1200_ECO1_RESULTS)/6_final.gds $(VIEW_INPUTS)
+	test "$(GRADE)" = 1200
 	rm -rf $(G1200_ECO1_VIEWS)
 	mkdir -p $(G1200_ECO1_VIEWS)
 	cp $(G1200_ECO1_RESULTS)/6_final.gds $(G1200_ECO1_VIEWS)/$(DESIGN).gds
@@ -99,6 +103,7 @@ g1200-eco1-views: g1200-eco1-gds
 	grep -v '^set_driving_cell' $(G1200_SDC_FUNC) > $(G1200_ECO1_VIEWS)/$(DESIGN)_views.sdc
 	$(foreach corner,$(CORNER_NAMES),$(call write_views,$(corner),$(if $(filter slow,$(corner)),1,0),$(G1200_ECO1_VIEWS),$(G1200_ECO1_RESULTS)))
 	ls -l $(G1200_ECO1_VIEWS)
+	touch $@
 
 g1200-eco1-layout: g1200-eco1-src g1200-eco1-views g1200-eco1-synth
 

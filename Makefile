@@ -50,6 +50,7 @@ include scripts/dft.mk
 include scripts/views.mk
 include scripts/drop.mk
 include scripts/duty.mk
+include scripts/spare.mk
 
 # Sources, packages first
 RELEASE_RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))

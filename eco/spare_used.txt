@@ -1,0 +1,2 @@
+# Spare outputs in use
+# No spare is used in release 2.3.

@@ -53,12 +53,32 @@ proc stats {values} {
 # Split the clock pins into registers and macros
 set register_pins {}
 set macro_pins {}
+set spare_pins {}
 foreach pin [all_registers -clock_pins] {
     set cell [get_property [get_property $pin instance] liberty_cell]
     if {[regexp {^fakeram} [get_property $cell name]]} {
         lappend macro_pins $pin
+    } elseif {[string match spare_* [get_full_name [get_property $pin instance]]]} {
+        lappend spare_pins $pin
     } else {
         lappend register_pins $pin
+    }
+}
+
+# Spare registers carry no data path, so they are reported apart from the tree's figures
+if {[llength $spare_pins]} {
+    set spare_arrivals {}
+    foreach pin $spare_pins {
+        if {[llength [get_property $pin clocks]] == 0 || [rise_arrival $pin max] eq ""} {
+            fail "spare register clock pin [get_full_name $pin] has no clock"
+            continue
+        }
+        lappend spare_arrivals [rise_arrival $pin max]
+    }
+    if {[llength $spare_arrivals]} {
+        lassign [stats $spare_arrivals] spare_min spare_mean spare_max
+        puts [format "clock report: %s spare registers %d, late arrival %.1f to %.1f ps, left out of the figures below" \
+            $corner [llength $spare_arrivals] $spare_min $spare_max]
     }
 }
 if {[llength $register_pins] == 0} {
@@ -349,7 +369,7 @@ foreach pin $macro_pins {
 
 # Slew at the clock pins
 set worst_slew 0.0
-foreach pin [concat $register_pins $macro_pins] {
+foreach pin [concat $register_pins $macro_pins $spare_pins] {
     set slew [get_property $pin slew_max]
     if {[string is double -strict $slew]} {
         set worst_slew [expr {max($worst_slew, $slew)}]

@@ -506,3 +506,83 @@ banks' SS arrivals moved +0.3, +0.2, -1.6 and -1.5 ps, and the XOR forward
 group has +8.6 ps against +10.2 ps. P9: the label banks are enabled on
 16.1 to 19.8% of the workload's cycles and 18.4 to 20.6% of the
 backpressure run's.
+
+Release 2.3: spare cells in the grade
+=====================================
+
+The findings below hold for the spare cell plan of release 2.3. They come
+from reading and arithmetic against the plan, the grade's limits, release
+2.2's integration notes, scan-shift simulation, ECO script, run records,
+kit LEFs and placement picture. Each fix went into the plan as the fix
+column says; where a run showed the fix could not hold as written, the
+last column says what release 2.3 does instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the SRAM pin channels kept out, a cell at the top of the bank 0
+       to 1 channel lies about 85 um from the nearest module, and the
+       reorder channel's bottom cells 40 to 48 um.
+     - High
+     - No channel keep-out; the channels get modules along their length in
+       free sites.
+     - The spare report's largest distance on the final DEF, channels
+       included (run r22)
+   * - S2
+     - Odd spare counts on a chain break the scan-shift simulation's one
+       flop of difference and invert a ``scan_out``.
+     - High
+     - Each module's two registers as a pair in one chain, three modules a
+       chain, assigned by count first and distance second.
+     - The scan-shift simulation through all 16 chains on the final
+       netlist, with lengths and polarity (run r22)
+   * - S3
+     - The cell list named a cell the kit lacks, its counts were wrong, and
+       eight cells were ``xp`` cells that the flow bars.
+     - High
+     - x1 gates, 17 cells and 2 ties, 48 modules, 912 cells, LVT.
+     - The spare report's count of cells and masters by module and unit
+       (run r22)
+   * - S4
+     - A spare register's clock stub on the ingress port tap would move the
+       port registers past their 1 ps aim.
+     - Medium
+     - The port tap and the SRAM clock buffers' nets kept out, one module a
+       leaf, a stub of at most 15 um.
+     - The clock report's port register offsets and sign-off's ingress
+       setup and hold, before and after (run r22)
+   * - S5
+     - A spare pair in a link between two port-tap registers loses their
+       lead and shares only the clock mux: about -20 ps of hold at FF.
+     - Medium
+     - Links only between flops sharing the module's clock net or driver,
+       never on the port tap; hold on the new scan nets repaired to 8 ps.
+     - Sign-off's hold in mode shift at FF, and the worst new scan link
+       (run r22)
+
+The covering runs gave these results (run r22). S1: the spare report
+measures 24.6 um from the farthest logic cell to a module, at the top of the
+bank2 to bank3 channel, with every channel holding modules along its
+length. S2: the scan-shift simulation passes through all 16 chains, 841
+flops in chains 0 to 10 and 840 in the rest, each giving back its
+``scan_in`` not inverted. S3: the ECO placed 48 modules of the 19 masters,
+and the spare report counts 912 cells, every module complete. S4: with the
+trial's stubs the port registers moved 0.1 ps, and on release 2.3's layout
+0.2 ps earlier at SS and FF; the ingress keeps +4.6 ps of setup and
++11.4 ps of hold at SS in sign-off. The 15 um stub holds for 31 modules
+only: 2% of the logic lies farther than 40 um from every ungated net, so
+the rest take the nearest one, up to 55.1 um away, and the trial showed that
+a register on a clock gate's input net breaks the clock pin limit and one
+behind a gate cannot be proved constant. S5: sign-off's hold in mode shift
+at FF is +9.3 ps on an existing link, and the least hold on a new scan input
+is 10.9 ps at FF (``spare_ingress_03_sdfh1/SI``). Because the chains were
+stitched by place and a module's own leaf reaches only its own chain, only
+7 links share the module's clock; the other 41 rely on the repair, and
+none is on the port tap.

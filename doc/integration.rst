@@ -637,3 +637,101 @@ layout E). The port registers sit 10 to 19 ps after the registers' mean
 clock arrival at SS and 11 to 15 ps before it at FF, within sign-off's
 41.7 ps port window. The views carry the new figures; the tree's mean
 insertion delay, 309.1 ps at SS and 196.7 ps at FF, is release 2.1's.
+
+Release 2.3: spare cells in the grade
+=====================================
+
+Release 2.3 is release 2.2 with 48 spare modules in free sites of its
+layout, for later metal-only changes. Its function at the ports, die, pins,
+pin order, feed points, grid and the names of its views are release 2.2's;
+its views are written again from release 2.3's layout. No spare is in use:
+every spare input is tied low and every spare output is open, and each
+module's two registers, with D low, are clocked and sit in a scan chain, so
+the chains are six flops longer each (841 and 840 flops) and keep their
+polarity. A test program must shift 1,698 cycles for a full load.
+
+Spare inventory
+---------------
+
+Each module is 2 SDFHx1, 2 NAND2x1, 2 NOR2x1, NAND3x1, NOR3x1, 2 AOI22x1,
+OAI22x1, XOR2x1, XNOR2x1, 2 INVx2, 2 BUFx4, TIELOx1 and TIEHIx1, all LVT,
+named ``spare_<unit>_<NN>_<cell>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Registers
+     - Gates and ties
+   * - ingress
+     - 11
+     - 22
+     - 187
+   * - expander
+     - 8
+     - 16
+     - 136
+   * - hash
+     - 5
+     - 10
+     - 85
+   * - sequencer
+     - 12
+     - 24
+     - 204
+   * - reorder
+     - 3
+     - 6
+     - 51
+   * - label_store
+     - 2
+     - 4
+     - 34
+   * - egress
+     - 7
+     - 14
+     - 119
+   * - All
+     - 48
+     - 96
+     - 816
+
+No logic cell lies farther than 24.6 um from a module's centre (run r22).
+``eco/spare_used.txt`` lists the spare outputs that a change has taken into
+use; it lists none.
+
+Power
+-----
+
+The grade draws 46.47 mW at the workload in sign-off (run r22), 0.26 mW
+more than release 2.2: the spares' leakage and their registers' clock pins,
+and the threshold swaps. That is 66.4 mA on each rail at 0.7 V, against
+release 2.2's 66.0 mA and release 1.1's 100.4 mA. As in release 2.2 the
+SRAM figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Current
+     - Block's drop
+     - Left to the chip
+   * - VDD
+     - 66.4 mA
+     - 1.44% (10.1 mV)
+     - 1.56% (10.9 mV)
+   * - VSS
+     - 66.4 mA
+     - 1.16% (8.2 mV)
+     - 1.84% (12.8 mV)
+
+Timing at the ports
+-------------------
+
+The ingress inputs keep +4.6 ps of setup and +11.4 ps of hold at SS, and
+the least hold in the block is 9.3 ps at FF (run r22). The port registers
+sit 10 to 19 ps after the registers' mean clock arrival at SS and 11 to
+16 ps before it at FF, within sign-off's 41.7 ps port window, and the mean
+insertion delay is 310.1 ps at SS and 197.4 ps at FF, 1.0 and 0.7 ps more
+than release 2.2's. The views carry these figures.

@@ -1701,3 +1701,261 @@ Runs
        layouts A to E, sign-off of layout D and the timing checks of E
    * - r21
      - Release 2.2: a clean build of the four releases and the release run
+
+Release 2.3: spare cells in the grade
+=====================================
+
+Release 2.2 holds no spare cell, so any later change to the grade would need
+every mask again. Release 2.3 adds 48 spare modules to release 2.2's routed
+layout, as an ECO on its final database, so that a later change can be made
+in the metal layers and vias alone on release 2.3's base layers. Function,
+RTL and its two patches, constraints, the place of every existing cell,
+tree, SRAM clock gates, outline, pins, pin order, feed points, grid, limits
+and the testbench are release 2.2's. Release 2.3 itself is an all-layer
+release, because the spares are new cells.
+
+The module
+----------
+
+A module is 17 cells and 2 ties placed together, all LVT, the faster of the
+two thresholds that most of the grade's logic uses, so that a late path
+through a spare is no slower than the logic around it. The gates are x1,
+because the flow bars the kit's ``xp`` cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - What a change uses them for
+   * - SDFHx1
+     - 2
+     - a register, the grade's own scan flop
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - any two-input function, with the inverters
+   * - NAND3x1, NOR3x1
+     - 1 each
+     - a three-input decode
+   * - AOI22x1
+     - 2
+     - a 2:1 multiplexer, with an inverter
+   * - OAI22x1
+     - 1
+     - the AND-OR of a compare
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - one bit of an equality or a counter
+   * - INVx2
+     - 2
+     - polarity
+   * - BUFx4
+     - 2
+     - a long new net, or hold delay
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the module's tied inputs now, and a changed input's constant later
+
+Every gate input and both registers' D pins are on the module's TIELO net.
+Gate outputs and the TIEHI output are open. Instances are named
+``spare_<unit>_<NN>_<cell>`` (for example ``spare_hash_03_nand2_1``), so
+that the configuration, the spare report and a change can name them.
+
+Count and spread
+----------------
+
+The 48 modules, 912 cells, are placed so that no logic cell lies farther
+than 25 um (Manhattan) from a module's centre, the mean of its cells'
+centres, which keeps a new net of a later change to about 25 um of wire.
+The SRAM pin channels are covered too. The plan (``eco/spare_plan.py``)
+covers every 2 um bin of logic within 23 um, leaving 2 um for the
+legalizer: 46 centres do it, and the other two go where the cells lie
+farthest from a centre. It keeps out the ingress port register column
+along the west edge (5 um tiles), the gcells whose global-route edges are
+over capacity in release 2.2, and the macros. Each centre then takes the
+unit that most of the cells within 12 um of it belong to, as near the
+units' shares as those cells allow. The shares are in proportion to the
+units' cells, with the sequencer and the ingress at twice theirs and each
+unit at least two. The count by unit and the measured distance are in
+*Release 2.3's figures* below.
+
+Registers of the modules
+------------------------
+
+A register that a change takes into use must have a running clock without a
+new tree cell, so both of a module's registers are clocked now, from an
+ungated net of the register tree. A register behind a clock gate could not
+be proved constant by the equivalence check, and the clock gates' input nets
+are the trunk's taps, whose pins read up to 89 ps at TT against the 60 ps
+clock pin limit (run r22, trial). The clock comes from, in this order:
+
+#. the nearest ungated leaf within 15 um whose pins read at most 56 ps at
+   TT in release 2.2, one module a leaf;
+#. else the nearest ungated net above the leaves within 15 um, pins at
+   most 45 ps, two modules a net;
+#. else the nearest of either within 60 um;
+#. else the nearest leaf, which then takes a second module.
+
+The port tap and all below it, the SRAM clock buffers' nets and the trunk
+are never used. Only 30 ungated leaves exist, in three zones of the die,
+and 2% of the logic lies farther than 40 um from every ungated net, so 17
+stubs run longer than 15 um (*Release 2.3's figures*).
+
+Both registers of a module are stitched as a pair into one link of one
+chain, three modules a chain, so every chain grows by six flops, the chains
+keep their difference of one flop, and every ``scan_out`` keeps its
+polarity. A module joins the nearest link of its chain, taking one whose two
+flops share the module's clock where there is one. The link's scan input
+net, which is the source flop's own output, then branches to the module, so
+the link lies within 8 um of that flop, and the flop's paths keep 25 ps of
+setup. The ECO repairs hold on the new scan nets to 8 ps. ``scan_en`` comes
+from the scan enable net of the nearest scan flop.
+
+The ECO
+-------
+
+``eco/spare_cells.tcl`` reads the plan, adds the modules at their centres,
+ties, clocks and stitches them, and legalizes them into free sites with
+every start cell locked. It routes the nets whose pins changed, repairs hold
+on the new scan nets alone, gives back setup on each path short of 2.0 ps
+in its own reading by taking the next faster threshold of the same
+footprint, in place, and places the fill again. The ingress tuning stage
+follows at release 2.2's aim.
+
+Base layers and metal-only changes
+----------------------------------
+
+The base layers that a metal-only change keeps are every layer below M1:
+wells, diffusion, poly and their implants, with the cells' own M1, as they
+stand in release 2.3's final layout, spares, fill and decaps included. A
+change may add or remove M1 to M7 wiring and V0 to V6 vias only. It must:
+
+- use spare cells, and no new cell, not even a filler or decap;
+- keep the fill and decaps where they are;
+- join a used register's D by metal, and keep its clock pin on the net it
+  has, or move it by metal to another ungated net;
+- keep the register's scan link as it stands, so that the chains stay as
+  they are;
+- list each spare output that it loads in ``eco/spare_used.txt``, so that
+  the spare report accepts it;
+- sign off with a configuration whose ``[frozen]`` table names release
+  2.3's final DEF as ``start`` and keeps ``base_layers``, ``placement``,
+  ``pins``, ``pin_order`` and ``outline``.
+
+Release 2.3's figures
+---------------------
+
+The figures are release 2.3's sign-off in the working build and its own
+checks (run r22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Share (plan)
+     - Logic cells a module
+   * - ingress
+     - 11
+     - 13.5
+     - 815
+   * - expander
+     - 8
+     - 8.0
+     - 1,325
+   * - hash
+     - 5
+     - 7.1
+     - 1,876
+   * - sequencer
+     - 12
+     - 11.7
+     - 647
+   * - reorder
+     - 3
+     - 2.3
+     - 1,028
+   * - label_store
+     - 2
+     - 1.2, at least 2
+     - 784
+   * - egress
+     - 7
+     - 4.2
+     - 802
+
+The largest distance from a logic cell to a module's centre is 24.6 um,
+at the top of the bank2 to bank3 channel; the cover, not the shares,
+decides where modules go, so the egress has more than its share and the
+ingress and the hash fewer. 36 modules clock from ungated leaves, ten of
+which take two, and 12 from the nets above them; 31 stubs are within
+15 um and the longest is 55.1 um, where no ungated net lies nearer. Seven
+modules' links share the module's clock; the other 41 are links of their
+chain that lie near the module on another clock net, with their hold
+repaired: the least hold on a new scan input is 10.9 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Release 2.2
+     - Release 2.3
+     - Met
+   * - Setup at SS, no worse than release 2.2's
+     - +3.9 ps
+     - +4.6 ps
+     - yes
+   * - Hold of at least 8 ps, both modes, every corner
+     - +9.3 ps (FF)
+     - +9.3 ps (FF); new scan links 10.9 ps
+     - yes
+   * - Mean insertion delay within 1 ps, SS / FF
+     - 309.1 / 196.7 ps
+     - 310.1 / 197.4 ps
+     - yes, at the limit at SS
+   * - Skew within 1 ps, SS / FF
+     - 68.8 / 55.1 ps
+     - 68.9 / 55.2 ps
+     - yes
+   * - Port registers' offsets within 1 ps, SS / FF
+     - +10.4 to +19.4 / -15.4 to -10.6 ps
+     - +10.2 to +19.2 / -15.6 to -10.8 ps
+     - yes
+   * - Static drop within 0.05%, VDD / VSS
+     - 1.44% / 1.16%
+     - 1.44% / 1.16%
+     - yes
+   * - Power at most 0.5 mW above release 2.2's
+     - 46.21 mW
+     - 46.47 mW
+     - yes
+   * - Clock stubs of at most 15 um
+     - none
+     - 31 of 48, longest 55.1 um
+     - no
+   * - Links sharing the module's clock
+     - none
+     - 7 of 48
+     - no
+   * - Modules by unit in the plan's shares
+     - none
+     - above
+     - no
+
+The tree's own aims stay missed as in release 2.2, with release 2.3's
+figures in ``tb/pending``.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Records
+   * - r22
+     - The trial, free sites and reach, attempts 1 to 4, and release 2.3's
+       sign-off in the working build
+   * - r23
+     - Release 2.3: a clean build of the five releases and the release run

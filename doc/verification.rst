@@ -478,6 +478,34 @@ failing test, a missing or repeated SRAM, an empty count or an unknown
 enable fails it; each was seen failing once (a bind to a misspelt wrapper,
 a test that does not exist, a reset held low, an enable tied to X).
 
+Release 2.3: the spare modules
+==============================
+
+Release 2.3 adds no RTL, so ``signoff/gce_engine_1200_eco2.toml`` runs the
+same benches on release 2.2's patched sources and on the netlists of the
+spare layout; the spare registers hold D low and take no part in a run.
+Two own checks cover the spares.
+
+``make spare-report-eco2`` (``scripts/spare_report.py``) reads the final DEF
+and netlist. It fails where a module is missing, incomplete or of the wrong
+masters, where the modules of a unit are not numbered from 00 without a gap,
+where a spare output is loaded and ``eco/spare_used.txt`` does not list it,
+where a gate input or a D pin is off the module's own TIELO net, where a
+register is unclocked or out of its scan chain, and where a logic cell lies
+farther than 25 um from a module's centre. The module, load, input,
+clock, scan and distance cases were each seen failing once on copies of
+release 2.2's final DEF and netlist with 48 modules added by a scratch
+script and then damaged, and the report passed on the undamaged copy; the
+planted fault ``spare_module_missing``
+removes one module's cells from the final DEF and is caught by "47 modules,
+not 48".
+
+``make scan-sim`` traces every chain from its ``scan_out`` and shifts a
+pattern through all 16 with the spare registers in them: each chain must
+give back its ``scan_in`` after its own length, not inverted. The clock
+report gives the spare registers' arrivals on a line of their own and
+fails on an unclocked one.
+
 Known gaps
 ==========
 
@@ -490,6 +518,8 @@ Known gaps
 - In ``order_boundary`` the instruction beat right behind correction 1 is
   accepted while beat 63 still waits, so the full FIFO shows only as waits
   of 3 and 6 cycles on the correction's last beats.
+- No bench uses a spare cell: a change that takes one into use brings its
+  own test.
 - The clock gate check runs on the RTL only. The netlists hold no
   ``gce_clock_gate``, and the flattened netlists that sign-off simulates
   hold no ICG cell either.

@@ -12,6 +12,8 @@ sources afresh at 1,200 MHz (runs r14 to r17), and release 2.1 lays that
 placement out again on a designed clock tree (runs r18 and r19). Release
 2.2 gates the grade's SRAM clocks by their enables, as an ECO on release
 2.1's layout through ``eco/sram_clock_gate.patch`` (runs r20 and r21).
+Release 2.3 adds 48 spare cell modules to release 2.2's layout as an ECO,
+with no RTL change (runs r22 and r23).
 
 Each row is a run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derate and 30 ps setup uncertainty, read from the flow's
@@ -249,3 +251,15 @@ of each run is in the file that the first column names.
      - 0
      - 40,558 synthesized, 47,281 placed
      - 8,501.9
+   * - `r22 <r22_g1200_spare_cells.rst>`_
+     - 9977553, working build
+     - spare cell ECO on release 2.2: trial of six modules, free sites and
+       reach, attempts 1 to 4, SIGNOFF PASS of attempt 4 (release 2.3)
+     - +4.6 (sign-off); -2.8 (sign-off, attempt 2)
+     - 0
+     - +9.3 (sign-off)
+     - release 2.2's route, ECO nets routed incrementally, no new overflow
+       warned
+     - 0
+     - 40,558 synthesized, 48,343 placed
+     - 8,639.3

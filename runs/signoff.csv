@@ -65,6 +65,28 @@ gce_engine_1200_eco1,setup_slack_ns,0.003865
 gce_engine_1200_eco1,synth_cells,40558
 gce_engine_1200_eco1,timed_endpoints,57384
 gce_engine_1200_eco1,wire_length_um,592244
+gce_engine_1200_eco2,and_gates_per_us,60.0024
+gce_engine_1200_eco2,and_latency_by_units,63
+gce_engine_1200_eco2,bench_and_interval_cycles,20
+gce_engine_1200_eco2,bench_and_latency_cycles,27
+gce_engine_1200_eco2,bench_label_interval_cycles,5
+gce_engine_1200_eco2,bench_round_units,2
+gce_engine_1200_eco2,bench_xor_dependent_cycles,1
+gce_engine_1200_eco2,cell_area_um2,8639.26
+gce_engine_1200_eco2,core_area_um2,37365.3
+gce_engine_1200_eco2,die_area_um2,39041.6
+gce_engine_1200_eco2,excepted_endpoints,20
+gce_engine_1200_eco2,exceptions,12
+gce_engine_1200_eco2,hold_slack_ns,0.009274
+gce_engine_1200_eco2,labels_per_us,240.01
+gce_engine_1200_eco2,max_delays_ns,5.8333
+gce_engine_1200_eco2,period_ns,0.8333
+gce_engine_1200_eco2,power_mw,46.4741
+gce_engine_1200_eco2,round_units_built,2
+gce_engine_1200_eco2,setup_slack_ns,0.004604
+gce_engine_1200_eco2,synth_cells,40558
+gce_engine_1200_eco2,timed_endpoints,57576
+gce_engine_1200_eco2,wire_length_um,594801
 gce_engine_eco1,and_interval_by_units,40
 gce_engine_eco1,and_latency_by_units,63
 gce_engine_eco1,bench_and_interval_cycles,20

@@ -133,13 +133,3 @@ g1200-eco1-checks:
 g1200-eco1-paths:
 	$(MAKE) --no-print-directory GRADE=1200 path-groups-final RESULTS=$(G1200_ECO1_RESULTS) \
 		GROUPS_FINAL=$(G1200_ECO1)/path_groups_final
-
-# Picture of the head release's placement for the README: macros named, cells
-# by unit, and each SRAM's clock gate ringed
-.PHONY: picture
-picture: g1200-eco1-gds
-	$(MAKE) --no-print-directory doc/layout.png
-
-doc/layout.png: $(G1200_ECO1_RESULTS)/6_final.def scripts/layout_picture.py
-	$(CHECK_PYTHON) scripts/layout_picture.py $< $@ --width 800 $(foreach lef,$(FINAL_LEFS),--lef $(lef)) \
-		--mark 'u_clock_gate\.u_cell$$' --mark-label 'sram clock gate'

@@ -1804,12 +1804,15 @@ stubs run longer than 15 um (*Release 2.3's figures*).
 Both registers of a module are stitched as a pair into one link of one
 chain, three modules a chain, so every chain grows by six flops, the chains
 keep their difference of one flop, and every ``scan_out`` keeps its
-polarity. A module joins the nearest link of its chain, taking one whose two
-flops share the module's clock where there is one. The link's scan input
-net, which is the source flop's own output, then branches to the module, so
-the link lies within 8 um of that flop, and the flop's paths keep 25 ps of
-setup. The ECO repairs hold on the new scan nets to 8 ps. ``scan_en`` comes
-from the scan enable net of the nearest scan flop.
+polarity. The chains are assigned by count first: a matching gives each
+chain exactly three modules at the least total distance from the modules to
+their links. A link's scan input net is most often the source flop's own
+output, which then branches to the module, so a link farther than 8 um
+from the module counts five times its distance, and only flops whose paths
+keep 25 ps of setup in release 2.2 serve as sources. Within its chain a
+module takes the nearest link, one whose two flops share the module's clock
+counting 2 um nearer. The ECO repairs hold on the new scan nets to 8 ps.
+``scan_en`` comes from the scan enable net of the nearest scan flop.
 
 The ECO
 -------

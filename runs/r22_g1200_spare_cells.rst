@@ -144,9 +144,9 @@ the clock and the link that each module takes.
      - equiv ERROR and clocks FAIL, above
    * - 2
      - ungated nets only, pins at most 56 ps at TT, the trunk and the port
-       tap kept out; a module joins the nearest link of its chain, sharing
-       its clock where one does, within 8 um of a flop whose own output
-       then takes the branch and whose paths from it keep 25 ps
+       tap kept out; chains matched three modules each by distance to
+       their links, a link beyond 8 um counting five times its distance,
+       sources only where their paths keep 25 ps of setup
      - the ECO's reading -8.4 ps; sign-off setup func SS -2.8 ps, 2 of
        28,511 endpoints (``u_reorder.label_bank`` to bank0's ``wd_in``);
        every other check passed, gatesim 24 of 24, drc and lvs among them;

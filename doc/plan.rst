@@ -1828,10 +1828,12 @@ follows at release 2.2's aim.
 Base layers and metal-only changes
 ----------------------------------
 
-The base layers that a metal-only change keeps are every layer below M1:
-wells, diffusion, poly and their implants, with the cells' own M1, as they
-stand in release 2.3's final layout, spares, fill and decaps included. A
-change may add or remove M1 to M7 wiring and V0 to V6 vias only. It must:
+The base layers are the layers that the cells themselves draw: wells,
+diffusion, poly, their implants and cuts, and the cells' own M1 shapes.
+They stay as release 2.3's final layout has them when every cell, spares,
+fill and decaps included, keeps its master and place, which is what
+sign-off's ``base_layers`` check compares. A metal-only change may add or
+remove routing on M1 to M7 and vias up to V6, and nothing else. It must:
 
 - use spare cells, and no new cell, not even a filler or decap;
 - keep the fill and decaps where they are;

@@ -263,3 +263,14 @@ of each run is in the file that the first column names.
      - 0
      - 40,558 synthesized, 48,343 placed
      - 8,639.3
+   * - `r23 <r23_release23.rst>`_
+     - a4e62d7 (release 2.3; clean build of 9977553)
+     - clean build of the five releases, make signoff, release run and
+       record run of release 2.3, SIGNOFF PASS
+     - +4.6 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - release 2.2's route, ECO nets routed incrementally
+     - 0
+     - 40,558 synthesized, 48,343 placed
+     - 8,639.3

@@ -327,8 +327,13 @@ $(TUNE_OUT): $(ECO_OUT) flow/extract_spef.tcl flow/ingress_tune.tcl flow/ingress
 	$(call ingress_tune,$(ECO_OUT),$@,$(TUNE_DIR),$(TUNE_SETUP_AIM))
 	cp $@ $(RESULTS)/5_route.odb
 
-# Final database, DEF and GDS merged from it, and the own layer check
+# Final database, DEF and GDS merged from it, and the own layer check. The
+# flow's finish step merges the GDS again whenever it runs, so it runs only
+# when the routed database is newer than the final GDS.
 gds: eco
+	$(MAKE) --no-print-directory $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(FLOW) finish
 	$(MAKE) --no-print-directory check-gds-layers
 

@@ -1799,7 +1799,11 @@ clock pin limit (run r22, trial). The clock comes from, in this order:
 The port tap and all below it, the SRAM clock buffers' nets and the trunk
 are never used. Only 30 ungated leaves exist, in three zones of the die,
 and 2% of the logic lies farther than 40 um from every ungated net, so 17
-stubs run longer than 15 um (*Release 2.3's figures*).
+stubs run longer than 15 um (*Release 2.3's figures*). The stub lengths here
+are the plan's. The spare report gives each module's stub as an estimate
+only: the Manhattan distance from the module's centre to the nearest other
+cell on its clock net, not the routed wire, so its figures differ from the
+plan's (52.1 um at most, against 55.1 um).
 
 Both registers of a module are stitched as a pair into one link of one
 chain, three modules a chain, so every chain grows by six flops, the chains
@@ -1824,6 +1828,14 @@ on the new scan nets alone, gives back setup on each path short of 2.0 ps
 in its own reading by taking the next faster threshold of the same
 footprint, in place, and places the fill again. The ingress tuning stage
 follows at release 2.2's aim.
+
+Every cell of release 2.2 keeps its place, but 99 of them do not keep
+their master: the ECO's setup swaps changed 74 and the tuning stage 32,
+seven of them in both, each to another threshold of the same footprint
+(run r22). The frozen placement check allows such swaps, so it passed with
+no exception listed. These 99 cells differ from release 2.2 in their
+implant layers, which is why release 2.3 is an all-layer release on that
+count as well.
 
 Base layers and metal-only changes
 ----------------------------------

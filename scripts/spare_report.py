@@ -546,7 +546,7 @@ def main():
 
     # Estimate each module's clock stub from its centre to the nearest other pin of its clock net
     stubs = []
-    report(f"{'module':<22} {'centre':>16} {'clock net':<40} {'stub, um':>8}")
+    report(f"{'module':<22} {'centre':>16} {'clock net':<40} {'stub estimate, um':>17}")
     for module in sorted(modules):
         nets = []
         for role in REGISTERS:
@@ -565,10 +565,11 @@ def main():
         if stub is not None:
             stubs.append((stub, module, ", ".join(nets)))
         shown = f"{stub:.1f}" if stub is not None else "-"
-        report(f"{module:<22} {f'({module_x:.1f}, {module_y:.1f})':>16} {', '.join(nets) or 'none':<40} {shown:>8}")
+        report(f"{module:<22} {f'({module_x:.1f}, {module_y:.1f})':>16} {', '.join(nets) or 'none':<40} {shown:>17}")
     if stubs:
         stub, module, nets = max(stubs)
-        report(f"largest clock stub {stub:.1f} um, {module} on {nets}, to the nearest other cell centre on the net")
+        report(f"largest clock stub estimate {stub:.1f} um, {module} on {nets}: the Manhattan distance from the "
+               "module's centre to the nearest other cell centre on the net, not the routed wire")
 
     # Give the verdict
     for text in failures:

@@ -377,18 +377,18 @@ SIGNOFF_OUT := build/signoff/full
 FINAL_LEFS := $(TECH_LEF) $(sort $(wildcard $(KIT_SOURCE)/lef/asap7sc7p5t_28_*_1x_220121a.lef)) \
 	$(foreach name,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(KIT_SOURCE)/lef/$(name).lef)
 
-# The five layouts are built two at a time, releases 1.0 and 1.1 in one
-# line and the grade's releases 2.1, 2.2 and 2.3 in the other, then signed
-# off two at a time, the grade's newest first. Three sign-offs at once ran
+# The six layouts are built two at a time, releases 1.0 and 1.1 in one
+# line and the grade's releases 2.1 to 2.4 in the other, then signed off two
+# at a time, the grade's newest first. Three sign-offs at once ran
 # out of the machine's 47 GB. Two side by side share the cores, which can
 # make a gate-level run take about twice as long as alone: each
 # configuration's patience allows for that. Each sign-off runs in full and
 # make fails when any of them fails.
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-layouts
-	$(MAKE) --no-print-directory -k -j2 g1200-eco2-signoff g1200-eco1-signoff g1200-signoff eco1-signoff signoff-1066
+	$(MAKE) --no-print-directory -k -j2 g1200-eco3-signoff g1200-eco2-signoff g1200-eco1-signoff g1200-signoff eco1-signoff signoff-1066
 
-signoff-layouts: views place-defs eco1-views eco1-synth g1200-eco2-layout
+signoff-layouts: views place-defs eco1-views eco1-synth g1200-eco3-layout
 
 signoff-1066: views place-defs
 	status=0; \
@@ -465,3 +465,6 @@ include eco/g1200_eco1.mk
 
 # Release 2.3
 include eco/g1200_eco2.mk
+
+# Release 2.4
+include eco/g1200_eco3.mk

@@ -131,7 +131,7 @@ g1200-eco2-checks:
 # The spare report on release 2.3's final DEF and netlist
 spare-report-eco2:
 	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(G1200_ECO2_RESULTS)/6_final.def \
-		SPARE_NETLIST=$(G1200_ECO2_RESULTS)/6_final.v SPARE_OUT=$(G1200_ECO2_DIR)/spare_report.txt
+		SPARE_NETLIST=$(G1200_ECO2_RESULTS)/6_final.v SPARE_USED=/dev/null SPARE_OUT=$(G1200_ECO2_DIR)/spare_report.txt
 
 # Path groups and each SRAM's enable slack on release 2.3's final layout
 g1200-eco2-paths:

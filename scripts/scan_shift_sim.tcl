@@ -134,7 +134,117 @@ foreach statement [split $text ";"] {
 }
 puts "scan shift: $instance_count instances, [llength $scan_flops] scan flops"
 
-# Trace each chain back from scan_out through inverters, buffers and scan flops
+# Value of a gate's output from its inputs' values, each 0, 1 or x, for the gates
+# that a metal change can put on a chain
+proc gate_function {master values} {
+    dict with values {}
+    switch -regexp -- $master {
+        {^(INV|CKINV)} { return [expr {!$A}] }
+        {^(BUF|HB)} { return $A }
+        {^NOR2} { return [expr {!($A || $B)}] }
+        {^NOR3} { return [expr {!($A || $B || $C)}] }
+        {^NAND2} { return [expr {!($A && $B)}] }
+        {^NAND3} { return [expr {!($A && $B && $C)}] }
+        {^AOI22} { return [expr {!(($A1 && $A2) || ($B1 && $B2))}] }
+        {^OAI22} { return [expr {!(($A1 || $A2) && ($B1 || $B2))}] }
+        {^XOR2} { return [expr {$A != $B}] }
+        {^XNOR2} { return [expr {$A == $B}] }
+        {^OR2} { return [expr {$A || $B}] }
+        {^AND2} { return [expr {$A && $B}] }
+    }
+    return x
+}
+
+proc gate_inputs {master} {
+    switch -regexp -- $master {
+        {^(INV|CKINV|BUF|HB)} { return A }
+        {^(NOR2|NAND2|XOR2|XNOR2|OR2|AND2)} { return {A B} }
+        {^(NOR3|NAND3)} { return {A B C} }
+        {^(AOI22|OAI22)} { return {A1 A2 B1 B2} }
+    }
+    return {}
+}
+
+# Evaluate a gate over every value of its unknown inputs: one value, or x
+proc settle {master values} {
+    set open {}
+    dict for {pin value} $values {
+        if {$value eq "x"} { lappend open $pin }
+    }
+    set seen {}
+    for {set code 0} {$code < (1 << [llength $open])} {incr code} {
+        set trial $values
+        foreach pin $open bit [lrange [split [format %08b $code] ""] end-[expr {[llength $open] - 1}] end] {
+            if {$pin ne ""} { dict set trial $pin $bit }
+        }
+        dict set seen [gate_function $master $trial] 1
+    }
+    return [expr {[dict size $seen] == 1 ? [lindex [dict keys $seen] 0] : "x"}]
+}
+
+# Value of a net in scan shift, with scan_en, test_mode and rst_n at 1 as the shift
+# test holds them: 0, 1 or x
+set shift_ports {scan_en 1 test_mode 1 rst_n 1}
+proc shift_value {net {depth 0}} {
+    if {[info exists ::shift_known($net)]} { return $::shift_known($net) }
+    set value x
+    if {[dict exists $::shift_ports $net]} {
+        set value [dict get $::shift_ports $net]
+    } elseif {$net in {1'b0 1'h0}} {
+        set value 0
+    } elseif {$net in {1'b1 1'h1}} {
+        set value 1
+    } elseif {[dict exists $::alias $net]} {
+        set value [shift_value [dict get $::alias $net] [expr {$depth + 1}]]
+    } elseif {[info exists ::driver($net)] && $depth < 40} {
+        lassign $::driver($net) instance pin
+        set master $::master_of($instance)
+        if {[string match TIEHI* $master]} {
+            set value 1
+        } elseif {[string match TIELO* $master]} {
+            set value 0
+        } elseif {[llength [gate_inputs $master]]} {
+            set values {}
+            foreach input [gate_inputs $master] {
+                set known x
+                if {[info exists ::pin_net($instance,$input)]} {
+                    set known [shift_value $::pin_net($instance,$input) [expr {$depth + 1}]]
+                }
+                dict set values $input $known
+            }
+            set value [settle $master $values]
+        }
+    }
+    set ::shift_known($net) $value
+    return $value
+}
+
+# The one input of a gate that the chain passes through in scan shift, and whether
+# the gate inverts it, where every other input is constant there
+proc pass_through {instance} {
+    set master $::master_of($instance)
+    set inputs [gate_inputs $master]
+    set free {}
+    set values {}
+    foreach input $inputs {
+        set known x
+        if {[info exists ::pin_net($instance,$input)]} {
+            set known [shift_value $::pin_net($instance,$input)]
+        }
+        dict set values $input $known
+        if {$known eq "x"} { lappend free $input }
+    }
+    if {[llength $free] != 1} { return {} }
+    set input [lindex $free 0]
+    set low [gate_function $master [dict replace $values $input 0]]
+    set high [gate_function $master [dict replace $values $input 1]]
+    if {$low == 0 && $high == 1} { return [list $input 0] }
+    if {$low == 1 && $high == 0} { return [list $input 1] }
+    return {}
+}
+
+# Trace each chain back from scan_out through inverters, buffers and scan flops, and
+# through gates whose other inputs are constant in scan shift
 proc trace_chain {index} {
     set net "scan_out\[$index\]"
     set flops {}
@@ -160,6 +270,9 @@ proc trace_chain {index} {
                 set next A
             } elseif {[regexp {^(BUF|HB)} $master]} {
                 set next A
+            } elseif {[llength [set passing [pass_through $instance]]]} {
+                lassign $passing next inverts
+                incr inversions $inverts
             } else {
                 return [list error $flops "[llength $flops] flops back from scan_out\[$index\] the path reaches $instance ($master, pin $pin)"]
             }

@@ -483,6 +483,22 @@ def main():
     for entry in sorted(used - spare_outputs):
         fail(f"{options.used} lists {entry}, which is not an output pin of a spare cell")
 
+    # Scan flops that a used register still feeds beside its new loads
+    def chain_of_used(net):
+        pins = loads(net)
+        flops = [name for name, pin in pins if pin == "SI" and SCAN_FLOP.match(master_of(name) or "")]
+        if flops:
+            return flops
+        for name, pin in pins:
+            if not PASSING.match(master_of(name) or ""):
+                continue
+            outputs = [out for out_pin, out in netlist.instances[name][1].items() if direction(name, out_pin) == "OUTPUT"]
+            if len(outputs) == 1 and outputs[0] is not None:
+                found, stray = scan_path(outputs[0])
+                if found and not stray:
+                    return found
+        return []
+
     # Check the connections of every spare in the netlist
     loaded = f"and {options.used} does not list it as used"
     for name in sorted(netlist_spares):
@@ -498,9 +514,17 @@ def main():
         in_use = any(f"{name}/{pin}" in used for pin in outputs)
         tie = netlist.instances.get(f"{module}_tielo", (None, {}))[1].get("L")
 
-        # Check the loads of each output
+        # Check the loads of each output; a used register keeps its scan link
         for pin in outputs:
             if f"{name}/{pin}" in used:
+                net = pins.get(pin)
+                if role in REGISTERS:
+                    flops = chain_of_used(net) if net else []
+                    if not flops:
+                        fail(f"used register {name}/{pin} drives no scan input, so it has left its scan chain")
+                    elif role == "sdfh0" and flops != [f"{module}_sdfh1"]:
+                        fail(f"used register {name}/{pin} leads to {', '.join(flop + '/SI' for flop in flops)}, "
+                             f"not to {module}_sdfh1/SI")
                 continue
             net = pins.get(pin)
             if net is None:
@@ -543,6 +567,32 @@ def main():
                 continue
             if tie is None or net != tie:
                 fail(f"{name}/{pin} is on {net or 'no net'}, not on {module}_tielo/L's net")
+
+    # Count the spares left by unit, a cell being used when one of its outputs is listed
+    left = {}
+    for name in sorted(netlist_spares):
+        found = SPARE.match(name)
+        if not found:
+            continue
+        unit, number, role = found.groups()
+        cell_pins = macros.get(master_of(name), NO_MACRO)[3]
+        taken = any(f"{name}/{pin}" in used for pin, kind in cell_pins.items() if kind == "OUTPUT")
+        counts = left.setdefault(unit, {"modules": set(), "cells": 0, "used": 0, "registers": 0, "registers_used": 0})
+        counts["modules"].add(number)
+        counts["cells"] += 1
+        counts["used"] += taken
+        if role in REGISTERS:
+            counts["registers"] += 1
+            counts["registers_used"] += taken
+    report(f"{'unit':<12} {'modules':>7} {'cells':>6} {'used':>5} {'left':>5} {'registers left':>15}")
+    for unit in UNITS:
+        counts = left.get(unit)
+        if counts:
+            report(f"{unit:<12} {len(counts['modules']):>7} {counts['cells']:>6} {counts['used']:>5} "
+                   f"{counts['cells'] - counts['used']:>5} {counts['registers'] - counts['registers_used']:>15}")
+    total = sum(counts["cells"] for counts in left.values())
+    taken = sum(counts["used"] for counts in left.values())
+    report(f"spares left: {total - taken} of {total} cells, {taken} used")
 
     # Estimate each module's clock stub from its centre to the nearest other pin of its clock net
     stubs = []

@@ -143,3 +143,13 @@ spare-report-eco3:
 	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(G1200_ECO3_RESULTS)/6_final.def \
 		SPARE_NETLIST=$(G1200_ECO3_RESULTS)/6_final.v SPARE_USED=$(G1200_ECO3_SPARES) \
 		SPARE_OUT=$(G1200_ECO3_DIR)/spare_report.txt
+
+# Picture of release 2.4's placement for its run record: each spare module ringed
+# at its first register, and every spare cell in use ringed apart
+.PHONY: picture-eco3
+picture-eco3: g1200-eco3-gds
+	$(MAKE) --no-print-directory runs/r24_layout.png
+
+runs/r24_layout.png: $(G1200_ECO3_RESULTS)/6_final.def scripts/layout_picture.py $(G1200_ECO3_SPARES)
+	$(CHECK_PYTHON) scripts/layout_picture.py $< $@ --width 800 $(foreach lef,$(FINAL_LEFS),--lef $(lef)) \
+		--mark '^spare_.*_sdfh0$$' --mark-label 'spare module' --used $(G1200_ECO3_SPARES) --used-label 'spare in use'

@@ -141,6 +141,8 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--mark", help="regular expression of instance names to mark with a ring")
     parser.add_argument("--mark-label", default="marked", help="legend entry of the marked instances")
+    parser.add_argument("--used", help="list of instance/pin lines whose instances get a ring of their own")
+    parser.add_argument("--used-label", default="used", help="legend entry of the used instances")
     options = parser.parse_args()
 
     # Read the placement and the cell sizes
@@ -166,6 +168,14 @@ def main():
     layers["mark"] = layout.layer(63, 0)
     marked = re.compile(options.mark) if options.mark else None
     marks = []
+    layers["used"] = layout.layer(64, 0)
+    used = set()
+    if options.used:
+        for line in open(options.used):
+            entry = line.split("#", 1)[0].strip()
+            if entry:
+                used.add(entry.rsplit("/", 1)[0])
+    used_marks = []
 
     # Draw the cells by unit and collect the macros
     counts = {}
@@ -186,6 +196,8 @@ def main():
         top.shapes(layers[unit]).insert(box)
         if marked and marked.search(name):
             marks.append((name, master, box))
+        if name in used:
+            used_marks.append((name, master, box))
         counts[unit] = counts.get(unit, 0) + 1
     print("layout picture: cells " + ", ".join(f"{unit} {count}" for unit, count in sorted(counts.items())))
 
@@ -206,9 +218,20 @@ def main():
             top.shapes(layers["mark"]).insert(ring)
             print(f"layout picture: marked {name} ({master}) at ({box.left:.1f}, {box.bottom:.1f})")
 
+    # Ring each used instance in a colour of its own
+    if used:
+        missing = used - {name for name, *_ in used_marks}
+        if missing:
+            sys.exit(f"FAIL: {options.used} names {', '.join(sorted(missing)[:5])}, not placed")
+        for name, master, box in used_marks:
+            ring = db.DPolygon(box.enlarged(2.0, 2.0))
+            ring.insert_hole([db.DPoint(p.x, p.y) for p in db.DPolygon(box.enlarged(1.2, 1.2)).each_point_hull()])
+            top.shapes(layers["used"]).insert(ring)
+        print(f"layout picture: {len(used_marks)} used instances ringed")
+
     # Write the legend below the die, two rows of swatches, or three with the marks
     outline = db.DBox(*die)
-    entries = [*UNITS, "other"] + (["mark"] if marked else [])
+    entries = [*UNITS, "other"] + (["mark"] if marked else []) + (["used"] if used else [])
     rows = 2 if len(entries) <= 8 else 3
     columns = (len(entries) + rows - 1) // rows
     step = outline.width() / columns
@@ -216,7 +239,8 @@ def main():
         left = outline.left + (index % columns) * step
         bottom = outline.bottom - 9.0 * (1 + index // columns)
         top.shapes(layers[key]).insert(db.DBox(left, bottom, left + 5.0, bottom + 5.0))
-        text = glyphs((options.mark_label if key == "mark" else key).replace("_", " ").upper(), 6.0)
+        name = {"mark": options.mark_label, "used": options.used_label}.get(key, key)
+        text = glyphs(name.replace("_", " ").upper(), 6.0)
         box = text.bbox()
         top.shapes(layers["name"]).insert(text.moved(round((left + 7.0) / 0.001) - box.left, round(bottom / 0.001) - box.bottom))
     top.shapes(layers["die"]).insert(outline)
@@ -236,7 +260,8 @@ def main():
     styles["name"] = (0xffffff, 0xffffff, 0, 0)
     styles["die"] = (0x909090, 0x909090, 1, 1)
     styles["mark"] = (0xffffff, 0xffffff, 0, 0)
-    for key in ["other", *UNITS, "macro", "name", "die"] + (["mark"] if marked else []):
+    styles["used"] = (0xffd000, 0xffd000, 0, 0)
+    for key in ["other", *UNITS, "macro", "name", "die"] + (["mark"] if marked else []) + (["used"] if used else []):
         fill, frame, dither, width = styles[key]
         node = lay.LayerProperties()
         info = layout.get_info(layers[key])

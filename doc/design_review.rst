@@ -586,3 +586,88 @@ is 10.9 ps at FF (``spare_ingress_03_sdfh1/SI``). Because the chains were
 stitched by place and a module's own leaf reaches only its own chain, only
 7 links share the module's clock; the other 41 rely on the repair, and
 none is on the port tap.
+
+Release 2.4: the correction stall as an error
+=============================================
+
+The findings below hold for the plan of release 2.4 (*Neversink-GCE engine
+specification*, Release 2.4). They come from reading the plan against the
+released interface and specification, the ingress, reorder, expander and
+sequencer RTL, the spare plan and its run record, and the frozen and
+equivalence checks' help. Each fix went into the plan before the change was
+written, and the last column names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The sequencer's error select fires only with an instruction at issue,
+       and its record carries that instruction's word, so a stall error put
+       there would give [63:32] = the last INPUT's word.
+     - High
+     - The error enters through the ingress's marker path: a marker with a
+       zero word in the empty first slot of the instruction FIFO, behind
+       every instruction ahead.
+     - The testbench's stall cases check the record's word, [63:32] zero,
+       every record ahead and none after (run r24)
+   * - D2
+     - Code 10 does not fit the instruction FIFO's code registers, which
+       hold codes 1 to 5 behind clock gates, and no spare register can add
+       a bit behind a gate.
+     - Medium
+     - New state only in registers on ungated clocks; the marker enters
+       with the head's code, zero, and bits 3 and 1 are set at the output
+       registers; every existing pin that the change reaches is listed
+       with its slack before and after.
+     - Sign-off's equiv and rtl on the ECO's netlist against the
+       resynthesised patch, and the specification's slack table (run r24)
+   * - D3
+     - A filter one cycle short survives a bound check, because a legal
+       stream meets the stall's terms for at most a cycle or two.
+     - Medium
+     - The specification gives the record's exact cycle from the last label
+       take, and the testbench checks it for equality.
+     - Planted faults ``stall_filter_short`` and
+       ``stall_no_sequencer_term``, each caught by the testbench (run r24)
+   * - D4
+     - New wires beside the port tap can spend the port registers' offset
+       aim, at about 3.5 ps a femtofarad.
+     - Medium
+     - New and rerouted nets keep out of the port tap's wires and the port
+       column's gcells; terms that cross the die enter the ingress from the
+       east; the trial reads the tap's coupling.
+     - The clock report's port register offsets and sign-off's ingress
+       setup and hold on the trial and the final layout (run r24)
+   * - D5
+     - A used gate's unused input left on the module's TIELO can fix its
+       output, as a NAND3 used as a NAND2 outputs a constant 1.
+     - Low
+     - Unused inputs at their non-controlling level: AND inputs of an AOI22
+       and an XOR2 used as an inverter on the module's TIEHI by a new wire,
+       a NOR3's spare input and an XNOR2 used as an inverter on TIELO; the
+       ECO refuses a NAND or an OAI22 OR group on TIELO.
+     - Sign-off's equiv on the ECO's netlist and the testbench's stall
+       cases on the final netlist in the gate-level runs (run r24)
+
+The covering runs gave these results (run r24). D1: in every stall case of
+the testbench the record carries code 10 and [63:32] zero, every record
+ahead leaves first and none follows, on the RTL and in the 24 gate-level
+runs of the final netlist. D2: sign-off's equiv and rtl pass on the ECO's
+netlist against the resynthesised patch, with the change's four registers
+and the three copies matched; the specification lists each existing pin
+that the change reaches with its slack before and after, the least being
+the error flag's input at +13.4 ps at SS. D3: the record's cycle is checked
+for equality, and the planted faults ``stall_filter_short`` (record one
+cycle early) and ``stall_no_sequencer_term`` (code 10 on the legal stream
+of ``window``) are both caught. D4: the change's nets keep out of the port
+column, come into the ingress from the east, and add 0.0024 fF to the port
+tap at SS; the port registers' offsets equal release 2.3's to 0.1 ps and the
+ingress inputs keep +7.0 ps of setup and +12.9 ps of hold at SS. D5: no used
+NAND or OAI22 group has an input on TIELO, the ECO refuses one, and equiv
+proves every used gate's function.

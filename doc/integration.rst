@@ -394,8 +394,10 @@ The host must keep the ordering rule and the session-number rule of
 the same offset or seeds, across resets and across the 16 engines, or the
 evaluator can learn the offset. From release 1.1 a breach of ordering rule
 b ends in ``ERR_CORRECTION_ORDER`` rather than a possible stall, so a driver
-can tell it from a slow engine. A breach of rule c can still stall the
-engine until reset.
+can tell it from a slow engine. A breach of rule c can still stall release
+1.1 and releases 2.0 to 2.3 until reset. From release 2.4 the 1,200 MHz grade
+ends such a stall in ``ERR_CORRECTION_STALL`` (code 10), so the two lines
+now differ in code 10 (Release 2.4 below).
 
 Release 2.0: the 1,200 MHz grade
 ================================
@@ -735,3 +737,121 @@ sit 10 to 19 ps after the registers' mean clock arrival at SS and 11 to
 16 ps before it at FF, within sign-off's 41.7 ps port window, and the mean
 insertion delay is 310.1 ps at SS and 197.4 ps at FF, 1.0 and 0.7 ps more
 than release 2.2's. The views carry these figures.
+
+Release 2.4: the correction stall as an error
+=============================================
+
+Release 2.4 is release 2.3 with one function added, made in the metal
+layers on release 2.3's layout: a correction packet that no accepted
+instruction can let in no longer stalls the engine until reset but ends in
+``ERR_CORRECTION_STALL`` (code 10, [63:32] zero), after the records of every
+instruction ahead (*Neversink-GCE engine interface*, Errors). Its die, pins,
+pin order, feed points, grid, cells and their places, the fill and every
+base layer are release 2.3's; its views are written again from release
+2.4's layout. Release 1.1 does not have the change, so the two lines now
+differ in code 10: on release 1.1 the same stream stalls until reset.
+
+Driver action on code 10
+------------------------
+
+Code 10 means that the host broke ordering rule c or rule a: a correction
+packet was sent before the INPUTs that free its tile buffer, or an OT index
+was skipped. Every record before the error is valid and belongs to the
+instructions ahead of the correction. The engine discards every later beat,
+so you must reset it, configure it again and resend the session from a point
+that keeps the rules. A driver that keeps the rules never sees code 10, and
+rule c stands as written, since the bound that the engine allows, L at or
+above 128(t - 4) + 116 at correction t, depends on its buffers.
+
+Timing, power and masks
+-----------------------
+
+Release 2.4's sign-off in the working build (run r24) gives these figures
+beside release 2.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.3
+     - Release 2.4
+   * - Power at the workload
+     - 46.47 mW
+     - 46.48 mW, an estimate
+   * - Current a rail at 0.7 V
+     - 66.4 mA
+     - 66.4 mA
+   * - Drop, VDD / VSS
+     - 1.44% / 1.16%
+     - 1.44% / 1.16%
+   * - Ingress inputs at SS, setup / hold
+     - +4.6 / +11.4 ps
+     - +7.0 / +12.9 ps
+   * - Least hold, FF
+     - +9.3 ps
+     - +9.3 ps
+   * - Port registers from the mean, SS / FF
+     - +10.2 to +19.2 / -15.6 to -10.8 ps
+     - +10.2 to +19.2 / -15.6 to -10.8 ps
+   * - Mean insertion delay, SS / FF
+     - 310.1 / 197.4 ps
+     - 310.1 / 197.4 ps
+
+The views carry these figures. Release 2.4 changes the masks of M2 to M6
+and V1 to V5; M7, V6 and every base layer are release 2.3's. The M6 and V5
+changes are the removal of one segment and two vias of a scan enable net
+near the ingress. A chip that holds release 2.3's base layers takes release
+2.4 with new metal masks alone.
+
+Spares left
+-----------
+
+45 of the 912 spare cells are in use, their outputs listed in ``eco/spare_used.txt``;
+867 spare cells are left for a later change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Spare cells
+     - Used
+     - Left
+     - Registers left
+   * - ingress
+     - 209
+     - 28
+     - 181
+     - 19
+   * - expander
+     - 152
+     - 8
+     - 144
+     - 14
+   * - hash
+     - 95
+     - 2
+     - 93
+     - 10
+   * - sequencer
+     - 228
+     - 7
+     - 221
+     - 22
+   * - reorder
+     - 57
+     - 0
+     - 57
+     - 6
+   * - label_store
+     - 38
+     - 0
+     - 38
+     - 4
+   * - egress
+     - 133
+     - 0
+     - 133
+     - 14
+
+The scan chains keep their lengths, 841 flops in chains 0 to 10 and 840 in
+the rest, and every ``scan_out`` its polarity.

@@ -409,10 +409,24 @@ c. The correction packet of tile t stands after every evaluator INPUT of a
 
 From release 1.1 the engine detects every breach of rule b, from stream
 order alone, and fails the INPUT with ``ERR_CORRECTION_ORDER``. Release 1.0
-let such an INPUT wait for its label, and it could stall until reset. The
-engine does not detect a breach of rule c, which can still stall it until
-reset. A skipped index holds L, so a later INPUT fails with ``ERR_OT_WINDOW``
-once its index is 256 or more past the skipped one.
+let such an INPUT wait for its label, and it could stall until reset. A
+skipped index holds L, so a later INPUT fails with ``ERR_OT_WINDOW`` once its
+index is 256 or more past the skipped one.
+
+Releases up to 2.3, and release 1.1 of the 1,066.7 MHz line, do not detect a
+breach of rule c or a skipped index that leaves a correction packet waiting,
+and can stall until reset. From release 2.4 the 1,200 MHz grade ends such a
+stall in ``ERR_CORRECTION_STALL``. The outcome follows from stream order
+alone. Once every instruction ahead of correction packet t has completed, the
+packet is taken exactly when L >= 128(t - 4) + 116, with L counted past the
+16-bit wrap. Otherwise the engine ends in ``ERR_CORRECTION_STALL``, whose
+record follows the records of every instruction ahead. A breach of rule c
+that keeps L at or above that bound is absorbed and completes with the same
+records in the same cycles as a stream that keeps the rule. A skipped index k
+ends in ``ERR_CORRECTION_STALL`` at the first correction packet t with
+128(t - 4) + 116 > k, unless an INPUT 256 or more past k stands ahead of that
+packet, which fails with ``ERR_OT_WINDOW`` first. Rule c stands as written,
+because it is the rule that you can keep without knowing the engine's buffers.
 
 Correction order
 ================
@@ -550,6 +564,12 @@ Errors
        not been accepted in full when the INPUT's beat was accepted (from
        release 1.1)
      - Word
+   * - 10
+     - ``ERR_CORRECTION_STALL``
+     - Correction beat waiting at the ingress for a tile buffer that no
+       accepted instruction can free (from release 2.4, on the 1,200 MHz
+       grade)
+     - Zero
 
 A beat error is found on the beat that shows it (a missing TLAST on the last
 beat, a cut-short packet on the beat of the other kind). When one beat shows

@@ -1976,3 +1976,554 @@ Runs
        sign-off in the working build
    * - r23
      - Release 2.3: a clean build of the five releases and the release run
+
+Release 2.4: the correction stall as an error
+=============================================
+
+Release 2.4 of the 1,200 MHz grade ends the one hang that release 2.3 still
+has on a host fault. A correction packet that waits at the ingress head for a
+tile buffer that only labels behind it in the stream can free now ends in the
+error record ``ERR_CORRECTION_STALL`` (code 10, [63:32] zero). The change is
+made in the metal layers alone, on release 2.3's final layout, with its spare
+cells. Release 1.1 has no spare cells and keeps its function, so the two
+lines now differ in code 10.
+
+What a correction waits for
+---------------------------
+
+The buffers that lie between a correction packet and the labels that free it
+are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Buffer
+     - Rule
+   * - Correction FIFO (ingress, 2 beats)
+     - Beats leave only as the expander loads them. While the load of packet
+       t waits at column 0, beats 0 and 1 of packet t fill the FIFO and beat 2
+       waits at the head, in the skid register, with ``s_axis_tready`` low.
+   * - Tile buffers (expander, 2 buffers)
+     - Packet t loads into buffer t mod 2 from column 0 only once that buffer
+       is free, that is once tile t - 2 has been read out in full. Once column
+       0 is loaded the rest of the packet only waits for single block writes
+       and correction reads, never for labels.
+   * - Read-out (expander)
+     - Row block b of a tile gives labels 8b to 8b + 7 of it, as four pairs in
+       order. The pairs pass the gather register (one row block), label stage
+       1 and label stage 2. A row block is read only when the gather register
+       is empty, so the read of row block 15, which frees the buffer, starts
+       once pair 3 of row block 14 has entered stage 1. At that point pair 1
+       of row block 14, labels 128(t - 2) + 114 and 115, has been written into
+       the reorder buffer.
+   * - Reorder buffer (256 labels)
+     - Label j goes into the word of labels j - 256 and j - 255, which is
+       refilled only when the oldest unconsumed index L has left it, that is
+       when L >= j - 254 for even j.
+   * - Instruction FIFO and sequencer
+     - Instructions issue in stream order, and an INPUT takes its label at
+       issue. No instruction behind a waiting correction beat reaches the
+       sequencer.
+
+Together these give the exact condition. Counting L over the session, without
+the 16-bit wrap:
+
+   Correction packet t is taken, after every instruction ahead of it in the
+   stream has completed, exactly when L >= 128(t - 4) + 116.
+
+For t <= 3 the bound is below 0 and the packet never waits on labels. The bound
+comes from the pair (114, 115) of tile t - 2 and the word of labels
+128(t - 4) + 114 and 115 that it replaces. Since L only grows by the INPUTs
+ahead of the packet, and those issue in stream order, the outcome depends on
+stream order alone. FIFO depth, hash load, gaps in the stream and
+``m_axis_tready`` change only when things happen.
+
+Outcome of a stream
+-------------------
+
+Walk the stream in order and keep L, the consumed labels and the accepted
+corrections as *Neversink-GCE engine interface* (OT index window, Correction
+order) describes. At each correction packet t, once every instruction ahead of
+it has completed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stream at correction t
+     - Outcome
+   * - An instruction ahead has failed
+     - That error, as in release 2.3. The waiting beat is discarded.
+   * - L >= 128(t - 4) + 116
+     - The packet is taken and the stream goes on as in release 2.3, in every
+       record and every cycle.
+   * - L < 128(t - 4) + 116
+     - The engine stalls, and ends the stall in ``ERR_CORRECTION_STALL``
+       once the instructions ahead have completed.
+
+Rule c of the interface asks for L >= 128(t - 2) at correction t, given rule
+a. It is sufficient, and it leaves a margin of 140 labels over the exact
+bound: the last 12 labels of tile t - 4 and all of tile t - 3 may be consumed
+after correction t without a stall. The rule text does not change. Breaches
+therefore fall into three groups:
+
+- A breach of rule c in which L reaches 128(t - 4) + 116 ahead of correction t
+  is absorbed by the buffers and completes as in release 2.3.
+- A breach of rule c in which L stays below that bound ends in code 10.
+- A skipped index k (rule a) holds L at k. It ends in code 10 at the first
+  correction t with 128(t - 4) + 116 > k, or in ``ERR_OT_WINDOW`` if an INPUT
+  256 or more past k stands ahead of that correction, whichever comes first in
+  the stream. A label consumed twice still ends in ``ERR_OT_CONSUMED``.
+
+For example, with corrections 0 to 3 first, INPUTs of labels 0 to 114 and then
+correction 4, the engine stalls and ends in code 10. With labels 0 to 115
+ahead of correction 4 the stream completes. The testbench holds both
+(*Verification*, release 2.4).
+
+The stall state
+---------------
+
+The engine is in the stall state when all of the following registers hold at
+once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Term
+     - Registers
+   * - Correction beat waiting at the head
+     - ``u_ingress.held_valid`` and ``u_ingress.cor_entry_valid[1]``
+   * - Instruction FIFO and output empty
+     - ``u_ingress.ins_entry_valid[0]`` and ``u_ingress.ins_valid`` low
+   * - Nothing to issue or in flight in the sequencer
+     - ``u_sequencer.seq_idle`` (decode, spare, issue, hash jobs, a take and
+       its first write stage all empty)
+   * - Read-out full and waiting for the reorder buffer
+     - ``u_expander.gather_full``, ``stage1_valid`` and ``stage2_valid``, and
+       ``u_reorder.lbl_ready_q`` low
+   * - The load waits at column 0 for the buffer being read out
+     - ``u_expander.buffer_busy[0]`` and ``buffer_busy[1]``, and
+       ``read_parity`` equal to ``load_position[7]``
+
+Both buffers busy with the read-out on the load's parity can only mean that
+the load stands at column 0 of a new tile. A load in mid-packet sits in the
+buffer whose read-out is over, or beside a buffer whose tile is still to be
+read, so it never meets this term. This keeps out the absorbed case in which a
+packet's load pauses for eight cycles of block writes while the other tile's
+read-out waits on the reorder buffer.
+
+No progress is possible from the stall state without a reset:
+
+- The sequencer holds nothing, the FIFO is empty and the head does not move,
+  so no instruction can reach the sequencer and no label is taken.
+- With no take, the consumed labels are fixed. The reorder buffer is full
+  (``lbl_ready_q`` low for more than the cycle after a take or a refill only
+  when the fill word is filled), so the oldest index lies in the fill word, at
+  a label that is not consumed. Had it been consumed, the oldest index would
+  have left the word within two cycles and raised ``lbl_ready_q``.
+- With stage 2 refused, stage 1 cannot move, the gather register cannot give
+  a pair, and no row block can be read, so the tile in the buffer that the
+  load waits for is never read out and that buffer stays busy.
+- The load stays at column 0, the correction FIFO stays full, and the head
+  beat stays in the skid register. A configuration packet cannot pass it.
+
+No stream that keeps rules a, b and c reaches the stall state. By rule c and
+rule a, L >= 128(t - 2) once the instructions ahead of correction t have
+completed. The reorder buffer then holds labels up to 128t - 1 at least, which
+covers tile t - 2 and tile t - 1, so the read-out of tile t - 2 never waits on
+the reorder buffer. The buffer of tile t is freed, and the term that holds the
+load at column 0 cannot hold with a full read-out.
+
+Every stall that a breach causes reaches the stall state once the instructions
+ahead have completed. The instructions ahead complete or fail, because each
+INPUT inside the window has a free word and its tile's correction ahead of it.
+The sequencer then drains, with ``m_axis_tready`` high often enough for its
+records. The expander finishes writing tile t - 2 without any label, reads it
+out until the reorder buffer is full and the gather register, stage 1 and
+stage 2 are all held, and the load waits at column 0 with both buffers busy
+and the read-out on the load's parity. Records still waiting in the egress for
+``m_axis_tready`` do not matter.
+
+The filter, N = 2
+-----------------
+
+The terms are combined in the ingress. The sequencer's idle flag and the
+read-out term are each registered once next to their source
+(``u_sequencer.stall_idle``, ``u_reorder.stall_blocked``) before they cross
+the die, so in cycle s the ingress sees its own terms of cycle s and the
+others of cycle s - 1. The stall state at a single cycle already proves the
+stall, because every stage that can still change a term is itself a term: a
+take sets ``seq_idle`` low for that cycle and the next (the take and its first
+write stage), the reorder buffer's move after a take ends in ``lbl_ready_q``
+within three cycles of it, which is before ``seq_idle`` rises, and the two
+label stages and the gather register are terms. The only stage left between a
+term and the combination is the carrier register, so N is one cycle for the
+state and one for the carrier:
+
+   N = 2. The error is raised when the ingress's combination has held for two
+   consecutive cycles, because then every term has held at once in the first
+   of them.
+
+Two register stages form the filter (``u_ingress.stall_seen`` and
+``u_ingress.stall_fired``). A filter of one stage would raise the error one
+cycle earlier in every stall, which the testbench's exact cycle check
+catches, and could then also rest on an instruction that has just entered
+the sequencer, whose idle flag has not yet fallen in the carrier register.
+
+Error record
+------------
+
+In the first cycle f in which ``stall_fired`` is high, and in the next, the
+flag does in the ingress what a beat error's marker does. It writes a marker
+with the head's own code, which is zero, into the empty first slot of the
+instruction FIFO, marks the slot valid and live, and sets ``error_posted``,
+so that from cycle f + 1 the ingress discards, the waiting correction beat
+first. The marker lands behind every instruction ahead, since they have all
+left the FIFO. It leaves the FIFO in cycle f + 1, and bits 3 and 1 of its
+code are set from the flag, which is still high, so the sequencer receives
+code 10 with a zero word. The sequencer fires the error in cycle f + 4, and
+the record is presented on ``m_axis`` in cycle f + 7 with ``m_axis_tready``
+high.
+
+Let s be the first cycle in which every term of the stall state holds. Then
+f = s + 3 when the sequencer's idle flag or the read-out term completes the
+state, and f = s + 2 when the correction beat's arrival at the head completes
+it. Counted from the last label take c, with ``m_axis_tready`` high from c on
+and the take the last event before the stall:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Last take
+     - s
+     - f
+     - Record
+   * - Leaves the oldest word in place (its other label unconsumed, or not
+       the oldest label)
+     - c + 3
+     - c + 6
+     - c + 13
+   * - Lets the oldest index leave its word at once (odd label, or the
+       oldest label with its pair consumed), so the word is refilled and the
+       two label stages load again
+     - c + 5
+     - c + 8
+     - c + 15
+   * - Lets the oldest index leave its word one cycle later (even oldest
+       label with its pair consumed)
+     - c + 6
+     - c + 9
+     - c + 16
+
+The testbench checks each row for equality. If the refill takes the last pair
+out of the gather register, the read-out reads one more row block first, and
+s follows from the expander. When the last take is followed by other events
+(a hash job finishing, the read-out filling, the beat's arrival), s is set by
+the last of them.
+
+After the record the engine behaves as after every error:
+
+- Every record of the instructions ahead leaves first, in program order.
+- One ``REC_ERROR`` follows with [7:0] = 10 and [63:32] zero, and no record
+  follows it.
+- ``s_axis_tready`` is high from cycle f + 3, four cycles before the record,
+  and every beat is accepted and discarded until reset, the waiting
+  correction beat included. The interface asks for this from the cycle after
+  the record is first presented.
+
+Reset
+-----
+
+The core reset clears the detector, and the minimum reset length does not
+change (4 rising edges of ``clk`` with ``rst_n`` low). ``stall_seen`` and
+``stall_fired`` are cleared by the core reset, folded into their inputs, and
+the flag that reaches the existing registers is held off while the core reset
+is high. The carrier registers and the two copies below have no reset,
+because their inputs are reset registers: from the second cycle of the core
+reset they read as the registers they follow, and none acts while the filter
+is held clear. The cycles below are those of the core reset, which rises on
+the fourth rising edge of ``clk`` after ``rst_n`` falls. A reset whose
+``rst_n`` falls up to four cycles before f + 7 therefore still lets the record
+be presented, and then withdrawn, as the interface allows for every record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Core reset high
+     - Outcome
+   * - In the stall state, before the filter
+     - Everything is cleared, the waiting beat is discarded, no record is sent.
+       The engine is unconfigured after release.
+   * - In cycle f - 2 (``stall_seen`` about to set) or f - 1
+     - The filter is cleared, no marker is written, no record is sent.
+   * - In cycle f (marker written) up to f + 6
+     - The marker and the instruction FIFO are cleared, no record is sent.
+   * - While the record is presented
+     - The record is withdrawn, as for every record.
+
+In each case ``s_axis_tready`` rises no later than the eighth rising edge after
+``rst_n`` rises, and a configuration beat offered in the first cycle after the
+reset is accepted as after any reset.
+
+The change
+----------
+
+The change is one patch, ``eco/correction_stall.patch``, applied after the
+grade's two patches to a copy of the sources, with the RTL, the model and the
+testbench. It is written for a change in metal: new state only in registers
+on ungated clocks, no bit added to a register behind a clock gate, and no new
+path into the late decisions of the ingress head. The flag ``stall_post``
+(``stall_fired`` with the core reset and ``scan_en`` low) only adds to
+existing register inputs, each of which keeps its own logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Existing pin
+     - With the flag high
+   * - D of ``u_ingress.error_posted``
+     - 1, as for a posted error
+   * - D of ``u_ingress.ins_entry_valid[0]``
+     - 1, the first slot valid
+   * - D of ``u_ingress.ins_first_marker``
+     - 1, the slot is a marker
+   * - Test enable of ``u_ingress.u_ins_first_gate``
+     - 1, so the first slot loads; its enable has no slack for another gate
+   * - SE and SI of ``u_ingress.ins_first_live[0]``
+     - the register loads 1 through its scan input, because its data input
+       has no slack for another gate; in scan shift the flag is off
+   * - D of ``u_ingress.ins_error_code[3]`` and ``[1]``
+     - 1, so the marker leaves with code 10
+
+The code registers of the FIFO keep codes 1 to 5: the marker enters with the
+head's code, zero, and code 10 is formed only at the output registers. The
+sequencer's error select is not used, since it fires only with an
+instruction at issue and its record carries that instruction's word.
+
+The ECO
+-------
+
+``eco/correction_stall.tcl`` runs on release 2.3's final database as a make
+stage and writes the filled database of a new flow variant, from which the
+flow's report and merge steps make the final layout. It finds every net by
+the pin that drives or loads it, takes the logic into the spare cells that
+``eco/spare_used.txt`` lists, and stops if a loaded spare output is not
+listed, if a listed one is not loaded, or if the cell count changes. It adds,
+removes, moves, resizes and swaps no cell and keeps the fill, so the ingress
+tuning stage and the threshold swaps of the earlier ECOs are not used: the
+timing is held by the choice of taps, spare buffers and wires alone. Each
+used gate's unused inputs sit at their non-controlling level: an AOI22's
+unused AND inputs and an XOR2 used as an inverter on the module's TIEHI, by a
+new wire, and a NOR3's unused input and an XNOR2 used as an inverter on its
+TIELO.
+
+The spare cells by module, 45 outputs of 10 modules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Module
+     - Cells
+     - Function
+   * - ``spare_expander_00``
+     - XNOR2, NAND3, NOR2, SDFHx1, BUFx4
+     - Load at column 0, the blocked read-out, ``stall_blocked``, its drive
+       toward the ingress
+   * - ``spare_expander_01``
+     - NOR3, NAND2, SDFHx1
+     - Read-out full and refused; a copy of ``stage2_valid``
+   * - ``spare_sequencer_02``
+     - SDFHx1, BUFx4
+     - A copy of ``lbl_ready_q`` and its drive toward the expander
+   * - ``spare_sequencer_08``
+     - INVx2, SDFHx1, BUFx4
+     - ``stall_idle`` and its drive toward the ingress
+   * - ``spare_ingress_07``
+     - 2 NOR2, 2 NAND2, 2 AOI22, INVx2, NOR3, 2 SDFHx1, TIEHI
+     - The stall state, ``stall_seen`` and ``stall_fired``
+   * - ``spare_ingress_05``
+     - 2 NOR2, 2 AOI22, NOR3, 2 INVx2, XOR2, XNOR2, BUFx4, SDFHx1, TIEHI
+     - ``stall_post``, error posted, FIFO valid, the first slot's live flag,
+       a copy of ``ins_entry_valid[0]``
+   * - ``spare_ingress_02``
+     - 2 NOR2, 2 INVx2
+     - The first slot's clock gate and marker
+   * - ``spare_ingress_06``
+     - BUFx4
+     - The core reset toward the detector
+   * - ``spare_hash_04``
+     - NOR2, INVx2
+     - Code bit 3, beside its register
+   * - ``spare_sequencer_09``
+     - NOR2, INVx2
+     - Code bit 1, beside its register, which the placer put near the
+       sequencer
+
+Three spare registers are copies of existing registers, loaded from the same
+data input: ``ins_entry_valid[0]``, ``stage2_valid`` and ``lbl_ready_q``. The
+outputs of those registers lie on paths with 3 to 70 ps of setup at SS, where
+a branch of 20 um cost up to 40 ps in an attempt, while their data inputs
+have 42 to 372 ps (the equivalence checks take a copy as the register it
+follows). Every used register keeps its clock net and its scan link, so the
+chains keep their lengths (841 and 840 flops) and every ``scan_out`` its
+polarity.
+
+Taps and their slack, in OpenSTA on each release's extraction, setup at SS
+and hold at FF in mode ``func`` (run r24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Pin
+     - Setup at SS, 2.3 to 2.4
+     - Hold at FF, 2.3 to 2.4
+   * - D of ``error_posted``
+     - +65.0 to +13.4 ps
+     - +54.0 to +43.2 ps
+   * - D of ``ins_entry_valid[0]``
+     - +231.4 to +167.6 ps
+     - +71.4 to +51.5 ps
+   * - D of ``ins_first_marker``
+     - +269.5 to +162.5 ps
+     - +37.4 to +86.0 ps
+   * - D of ``ins_first_live[0]`` (not changed)
+     - +39.4 to +38.9 ps
+     - +38.4 to +38.4 ps
+   * - SI and SE of ``ins_first_live[0]``
+     - +359.4 and +337.0 ps
+     - +55.1 and +52.3 ps
+   * - Test enable of ``u_ins_first_gate``; its enable
+     - +113.1 ps; +18.9 to +17.9 ps
+     - +177.2 ps; +154.0 ps
+   * - D of ``ins_error_code[3]``, ``[1]``
+     - +103.1 to +64.3, +225.6 to +120.9 ps
+     - +50.0 to +61.4, +31.9 to +58.2 ps
+   * - ``held_valid``, by its hold buffer
+     - +677.2 to +409.4 ps
+     - +30.7 to +55.2 ps
+   * - ``cor_entry_valid[1]``
+     - +94.3 to +66.5 ps
+     - +29.0 to +35.4 ps
+   * - ``ins_valid``
+     - +158.9 to +100.3 ps
+     - +30.3 to +46.7 ps
+   * - ``seq_idle``, by its buffered copy toward the ingress
+     - +26.5 to +22.1 ps
+     - +211.4 to +96.3 ps
+   * - D of ``lbl_ready_q`` (its output: +3.0 ps, not tapped)
+     - +42.4 to +20.2 ps
+     - +47.3 to +52.4 ps
+   * - ``buffer_busy[0]``, ``[1]``
+     - +79.7 to +55.8, +83.4 to +35.0 ps
+     - +49.7 to +58.3, +52.5 to +72.6 ps
+   * - ``read_parity``, ``load_position[7]``
+     - +426.1 to +364.7, +493.7 to +410.5 ps
+     - +69.7 to +93.0, +93.1 to +115.3 ps
+   * - ``gather_full``, ``stage1_valid``
+     - +323.6 to +238.5, +294.1 to +243.0 ps
+     - +34.6 to +61.3, +40.1 to +58.8 ps
+   * - D of ``stage2_valid`` (its output: +43.1 ps, not tapped)
+     - +372.2 to +306.0 ps
+     - +71.0 to +86.1 ps
+   * - Core reset branch
+     - +190.0 to +113.1 ps
+     - +100.3 to +110.0 ps
+
+Routing
+~~~~~~~
+
+The change's nets are routed on M2 to M4 by the global router's layer range,
+and the detailed router follows its guides. Every net that the change
+reroutes was routed on M2 to M5 in release 2.3, with two exceptions. The
+buffered copy of ``seq_idle`` runs on M4 to M7, so it keeps its wiring and
+only gains a branch, which the router adds on M2 to M4. The scan enable net
+that fed the first slot's clock gate loses that pin, and with it the M6
+segment and two V5 vias that served only that pin, since the gate's test
+enable now comes from the change. A branch-only route of every tapped net at
+once diverged in the detailed router (5,800 markers and rising) and was not
+used. Release 2.4 therefore changes the masks of M2 to M6 and V1 to V5, and
+keeps V6 and M7 and every base layer as release 2.3 has them.
+
+Release 2.4's figures
+---------------------
+
+The figures are release 2.4's sign-off in the working build and its own
+checks (run r24), against release 2.3's (run r22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Release 2.3
+     - Release 2.4
+     - Met
+   * - SIGNOFF PASS, every own check passing
+     - yes
+     - yes, 30 passed
+     - yes
+   * - Setup at SS, no worse than release 2.2's +3.9 ps
+     - +4.6 ps
+     - +7.0 ps
+     - yes
+   * - Hold of at least 8 ps, both modes, every corner
+     - +9.3 ps (FF)
+     - +9.3 ps (FF)
+     - yes
+   * - Mean insertion delay within 0.5 ps, SS / FF
+     - 310.1 / 197.4 ps
+     - 310.1 / 197.4 ps
+     - yes
+   * - Skew within 0.5 ps, SS / FF
+     - 68.9 / 55.2 ps
+     - 68.9 / 55.2 ps
+     - yes
+   * - Port registers' offsets within 0.5 ps, SS / FF
+     - +10.2 to +19.2 / -15.6 to -10.8 ps
+     - +10.2 to +19.2 / -15.6 to -10.8 ps
+     - yes
+   * - Static drop within 0.05%, VDD / VSS
+     - 1.44% / 1.16%
+     - 1.44% / 1.16%
+     - yes
+   * - Power at most 46.57 mW
+     - 46.47 mW
+     - 46.48 mW
+     - yes
+   * - The change's wires on M1 to M5 and V1 to V4, V5 and above kept
+     - none
+     - new wires on M2 to M4; V6 and M7 kept, V5 and M6 lose one branch
+     - no
+   * - No global-route edge over capacity that release 2.3 did not have
+     - none
+     - the ECO's incremental route reports no new overflow
+     - yes
+
+The worst setup at SS is on the same input, ``s_axis_tdata[121]``, 2.4 ps
+better than release 2.3's because sign-off's port budget now refers to
+another register of the ingress's tree (``u_ingress.ins_second_data[66]``),
+not because the path changed. The worst hold is 9.3 ps at FF in both modes,
+on an existing scan link, and 12.9 ps at SS on ``s_axis_tdata[86]``. The
+change adds 0.0024 fF to the port tap at SS and no more than 0.32 fF to any
+clock net. Power rises by 0.003 mW. The scan chains keep their lengths and
+polarity, and the scan shift and four-state reset simulations pass on the
+final netlist.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Records
+   * - r24
+     - The trial, the taps' slack, attempts 1 to 9, and release 2.4's
+       sign-off in the working build

@@ -506,20 +506,97 @@ give back its ``scan_in`` after its own length, not inverted. The clock
 report gives the spare registers' arrivals on a line of their own and
 fails on an unclocked one.
 
+Release 2.4: the correction stall
+=================================
+
+Release 2.4's patch, ``eco/correction_stall.patch``, changes the RTL, the
+reference model and the testbench together, and
+``signoff/gce_engine_1200_eco3.toml`` runs them on the grade's patched copy
+of the sources and on the netlists of the ECO's layout. The model decides
+each stream's outcome before the run, from stream order alone: correction
+packet t stalls when the oldest unconsumed index L is below
+128(t - 4) + 116 once the instructions ahead have completed, and then ends
+in code 10 with [63:32] zero, after the length and kind checks of its own
+beats and after every earlier error.
+
+The new cases go into existing runs, after each run's release 2.3 content,
+so the sign-off command's limit of twelve runs holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Cases
+   * - ``illegal``
+     - A rule c breach that stalls, at correction 4 and at correction 7, and
+       a skipped index (115, the window filled to 369) followed by the
+       correction that waits on its word: code 10 at exactly 18 cycles after
+       the last INPUT's beat is accepted, which is the specification's
+       c + 13 with the take 5 cycles after that beat. The refill cases at
+       c + 15 and c + 16 (20 and 21 cycles). Breaches with L exactly at the
+       bound, absorbed with release 2.3's records. Then reset and a session
+       that works.
+   * - ``backpressure``
+     - The stall approached with ``m_axis_tready`` low for 600 cycles: with
+       4 records held in the egress, with 20 records and OUTPUTs waiting at
+       issue, and with the instruction FIFO full (three AND beats ahead)
+       when the correction reaches the head. These are checked on records
+       and outcome, not on the cycle.
+   * - ``window``
+     - A legal stream in which the last INPUT ahead of correction 4 waits
+       about 55 cycles behind 12 chained ANDs while the other terms hold: it
+       completes with no error.
+   * - ``reconfig``
+     - Eight random streams with early corrections and skipped indices,
+       their outcome from the model: three complete, four end in code 10,
+       one in ``ERR_OT_WINDOW``.
+   * - ``reset``
+     - A reset at every cycle from 4 to 20 cycles after the last INPUT's
+       beat (before the take, in the stall state, in each filter cycle, at
+       the marker, while the record is presented and after it), one while
+       discarding, and one while the record is held with ``m_axis_tready``
+       low, each followed by a configuration offered in the first cycle
+       after release, at the minimum reset length.
+
+In every stall case the bench checks the code, [63:32] zero, every record
+ahead in order, no record after, and that the ingress accepts and discards
+every beat from four cycles before the record. Every release 2.3 program
+gives the same records in the same cycles: all 56 record digests, records and
+arrival cycles, match between the release 2.3 RTL and the patched RTL. On the
+release 2.3 RTL the runs ``illegal``, ``backpressure``, ``reconfig`` and
+``reset`` fail at their first stall case, since release 2.3 has no code 10.
+
+The change's own planted faults are each caught by the bench: the detector
+without the sequencer term fires on the legal stream of ``window``
+(``stall_no_sequencer_term``), the detector dropped lets the stall cases
+reach their own time-out (``stall_detector_dropped``), and the filter one
+cycle short brings the record one cycle early (``stall_filter_short``).
+
+The scan shift check traces a chain through a gate whose other inputs are
+constant in scan shift, with ``scan_en``, ``test_mode`` and ``rst_n`` at 1,
+because the first slot's live flag now takes the flag through its scan
+input. With the flag's gate moved onto a register's output on a copy of the
+netlist, the trace stopped at the gate and the shift simulation failed.
+
 Known gaps
 ==========
 
 - Mutant 14 survives, and mutant 9 survives at a release, for the reasons
   given under Coverage and mutants, in every configuration.
-- The bench does not test that rule c stays undetected, because a stall
-  cannot be told from a slow engine at the ports. That a reset clears C
+- In the configurations of releases 1.0 to 2.3 the bench does not test
+  that rule c stays undetected, because a stall cannot be told from a slow
+  engine at the ports. That a reset clears C
   cannot be told from the configuration clearing it, since every session
   after a reset starts with a configuration.
 - In ``order_boundary`` the instruction beat right behind correction 1 is
   accepted while beat 63 still waits, so the full FIFO shows only as waits
   of 3 and 6 cycles on the correction's last beats.
-- No bench uses a spare cell: a change that takes one into use brings its
-  own test.
+- Release 2.4's spare logic runs only in the gate-level runs of its final
+  netlist; the RTL runs simulate the patched RTL, whose registers the
+  equivalence checks match to the spare registers.
+- The stall cases with ``m_axis_tready`` held low and the random streams are
+  checked on records and outcome, not on the exact cycle.
 - The clock gate check runs on the RTL only. The netlists hold no
   ``gce_clock_gate``, and the flattened netlists that sign-off simulates
   hold no ICG cell either.

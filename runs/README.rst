@@ -13,7 +13,9 @@ placement out again on a designed clock tree (runs r18 and r19). Release
 2.2 gates the grade's SRAM clocks by their enables, as an ECO on release
 2.1's layout through ``eco/sram_clock_gate.patch`` (runs r20 and r21).
 Release 2.3 adds 48 spare cell modules to release 2.2's layout as an ECO,
-with no RTL change (runs r22 and r23).
+with no RTL change (runs r22 and r23). Release 2.4 makes the correction stall
+an error through ``eco/correction_stall.patch``, in spare cells and metal
+alone on release 2.3's layout (run r24).
 
 Each row is a run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derate and 30 ps setup uncertainty, read from the flow's
@@ -273,4 +275,15 @@ of each run is in the file that the first column names.
      - release 2.2's route, ECO nets routed incrementally
      - 0
      - 40,558 synthesized, 48,343 placed
+     - 8,639.3
+   * - `r24 <r24_g1200_correction_stall.rst>`_
+     - the commit that adds this row (release 2.4, not yet cut)
+     - trial, nine attempts and release 2.4's sign-off in the working
+       build, SIGNOFF PASS
+     - +7.0 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - release 2.3's route, the change's nets routed incrementally
+     - 0
+     - 40,693 synthesized, 48,343 placed
      - 8,639.3

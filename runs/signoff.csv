@@ -87,6 +87,28 @@ gce_engine_1200_eco2,setup_slack_ns,0.004604
 gce_engine_1200_eco2,synth_cells,40558
 gce_engine_1200_eco2,timed_endpoints,57576
 gce_engine_1200_eco2,wire_length_um,594801
+gce_engine_1200_eco3,and_gates_per_us,60.0024
+gce_engine_1200_eco3,and_latency_by_units,63
+gce_engine_1200_eco3,bench_and_interval_cycles,20
+gce_engine_1200_eco3,bench_and_latency_cycles,27
+gce_engine_1200_eco3,bench_label_interval_cycles,5
+gce_engine_1200_eco3,bench_round_units,2
+gce_engine_1200_eco3,bench_xor_dependent_cycles,1
+gce_engine_1200_eco3,cell_area_um2,8639.26
+gce_engine_1200_eco3,core_area_um2,37365.3
+gce_engine_1200_eco3,die_area_um2,39041.6
+gce_engine_1200_eco3,excepted_endpoints,20
+gce_engine_1200_eco3,exceptions,12
+gce_engine_1200_eco3,hold_slack_ns,0.009274
+gce_engine_1200_eco3,labels_per_us,240.01
+gce_engine_1200_eco3,max_delays_ns,5.8333
+gce_engine_1200_eco3,period_ns,0.8333
+gce_engine_1200_eco3,power_mw,46.4774
+gce_engine_1200_eco3,round_units_built,2
+gce_engine_1200_eco3,setup_slack_ns,0.007006
+gce_engine_1200_eco3,synth_cells,40693
+gce_engine_1200_eco3,timed_endpoints,57592
+gce_engine_1200_eco3,wire_length_um,596027
 gce_engine_eco1,and_interval_by_units,40
 gce_engine_eco1,and_latency_by_units,63
 gce_engine_eco1,bench_and_interval_cycles,20

@@ -2365,6 +2365,10 @@ The spare cells by module, 45 outputs of 10 modules:
      - Code bit 1, beside its register, which the placer put near the
        sequencer
 
+The spare report counts 867 of the 912 spare cells left: ingress 181 of
+209, expander 144 of 152, hash 93 of 95, sequencer 221 of 228, and all of
+the reorder's 57, the label store's 38 and the egress's 133 (run r24).
+
 Three spare registers are copies of existing registers, loaded from the same
 data input: ``ins_entry_valid[0]``, ``stage2_valid`` and ``lbl_ready_q``. The
 outputs of those registers lie on paths with 3 to 70 ps of setup at SS, where

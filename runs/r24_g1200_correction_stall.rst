@@ -167,5 +167,11 @@ should, on a copy of the used list with one loaded output left out.
      - every layer (new cells)
      - M2 to M6, V1 to V5
 
+CI (``.ci/run``) passed in a clean clone of cfbe58e with only ``PATH`` set
+and an empty ``HOME``, at the lowest priority and alone: 17 passed, 0
+failed, in 792 s. Its release 2.4 steps applied the patch (under 1 s), ran
+the new configuration's lock, design, bench, coverage and mutants checks
+(177 s) and read the trial's configuration (under 1 s).
+
 Not run here: the clean ``make signoff`` of the six releases and the
 release run, which cut release 2.4.

@@ -32,7 +32,7 @@ G1200_ECO3_NETLIST := $(G1200_ECO3)/synth/$(DESIGN).v
 
 g1200-eco3-src: $(G1200_ECO3_SRC)/.applied
 
-$(G1200_ECO3_SRC)/.applied: $(G1200_ECO3_CHANGE) $(G1200_ECO1_SRC)/.applied $(G1200_ECO1_DESIGN)
+$(G1200_ECO3_SRC)/.applied: $(G1200_ECO3_CHANGE) $(G1200_ECO1_SRC)/.applied
 	rm -rf $(G1200_ECO3_SRC)
 	mkdir -p $(G1200_ECO3_SRC)
 	cp -r $(G1200_ECO1_SRC)/rtl $(G1200_ECO1_SRC)/model $(G1200_ECO1_SRC)/tb $(G1200_ECO3_SRC)/
@@ -110,8 +110,10 @@ g1200-eco3-clock-report:
 		CLOCK_REPORT_DIR=$(G1200_ECO3_DIR) CLOCK_SPEF_slow=$(G1200_ECO3_VIEWS)/$(DESIGN)_slow.spef \
 		CLOCK_SPEF_fast=$(G1200_ECO3_VIEWS)/$(DESIGN)_fast.spef $(G1200_CLOCK_AIMS)
 
-# Layout of release 2.4 for make signoff
-g1200-eco3-layout: g1200-eco2-layout g1200-eco3-views g1200-eco3-synth
+# Layout of release 2.4 for make signoff, after release 2.3's, so that no two makes
+# build release 2.3's files at once
+g1200-eco3-layout: g1200-eco2-layout
+	$(MAKE) --no-print-directory g1200-eco3-views g1200-eco3-synth
 
 # Sign-off of release 2.4, then the own scripts on its layout
 G1200_ECO3_SIGNOFF := build/signoff/g1200_eco3_stall

@@ -273,7 +273,7 @@ release = true
 [[fault]]
 name = "view_lib_arc_deleted"
 build = "python3 tests/faults/damage_view.py lib_arc_deleted --views build/g1200_eco3/stall/views --out build/g1200_eco3/stall/views_bad && cp -L build/g1200_eco3/stall/views_bad/gce_engine_slow.lib build/g1200_eco3/stall/views/gce_engine_slow.lib"
-command = "make GRADE=1200 check-timing-model-slow VIEWS=build/g1200_eco3/stall/views RESULTS=build/g1200/flow/results/asap7/gce_engine/spare"
+command = "make GRADE=1200 check-timing-model-slow VIEWS=build/g1200_eco3/stall/views RESULTS=build/g1200/flow/results/asap7/gce_engine/stall"
 says = "the model has no setup path from m_axis_tready"
 needs = ["build/g1200_eco3/stall/views/gce_engine_slow.lib", "build/g1200_eco3/stall/views/gce_engine_slow.spef", "build/g1200_eco3/stall/views/gce_engine_views.sdc", "build/g1200/flow/results/asap7/gce_engine/stall/6_final.odb"]
 release = true

@@ -2531,3 +2531,5 @@ Runs
    * - r24
      - The trial, the taps' slack, attempts 1 to 9, and release 2.4's
        sign-off in the working build
+   * - r25
+     - Release 2.4: a clean build of the six releases and the release run

@@ -155,3 +155,13 @@ picture-eco3: g1200-eco3-gds
 runs/r24_layout.png: $(G1200_ECO3_RESULTS)/6_final.def scripts/layout_picture.py $(G1200_ECO3_SPARES)
 	$(CHECK_PYTHON) scripts/layout_picture.py $< $@ --width 800 $(foreach lef,$(FINAL_LEFS),--lef $(lef)) \
 		--mark '^spare_.*_sdfh0$$' --mark-label 'spare module' --used $(G1200_ECO3_SPARES) --used-label 'spare in use'
+
+# Picture of the head release's placement for the README: macros named, cells by unit,
+# each spare module ringed at its first register, and the spare cells in use ringed apart
+.PHONY: picture
+picture: g1200-eco3-gds
+	$(MAKE) --no-print-directory doc/layout.png
+
+doc/layout.png: $(G1200_ECO3_RESULTS)/6_final.def scripts/layout_picture.py $(G1200_ECO3_SPARES)
+	$(CHECK_PYTHON) scripts/layout_picture.py $< $@ --width 800 $(foreach lef,$(FINAL_LEFS),--lef $(lef)) \
+		--mark '^spare_.*_sdfh0$$' --mark-label 'spare module' --used $(G1200_ECO3_SPARES) --used-label 'spare in use'

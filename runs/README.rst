@@ -277,9 +277,20 @@ of each run is in the file that the first column names.
      - 40,558 synthesized, 48,343 placed
      - 8,639.3
    * - `r24 <r24_g1200_correction_stall.rst>`_
-     - the commit that adds this row (release 2.4, not yet cut)
+     - cfbe58e (records of release 2.4)
      - trial, nine attempts and release 2.4's sign-off in the working
        build, SIGNOFF PASS
+     - +7.0 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - release 2.3's route, the change's nets routed incrementally
+     - 0
+     - 40,693 synthesized, 48,343 placed
+     - 8,639.3
+   * - `r25 <r25_release24.rst>`_
+     - af52932 (release 2.4; clean build of 1057ec9)
+     - clean build of the six releases, make signoff and release run of
+       release 2.4
      - +7.0 (sign-off)
      - 0
      - +9.3 (sign-off)

@@ -448,8 +448,9 @@ The checks on one INPUT apply in this order: format, window, correction order,
 consumed. An INPUT outside the window that also breaches rule b therefore
 fails with ``ERR_OT_WINDOW``. A consumed label was made from a correction
 accepted earlier, so the last two checks never both apply. Garbler INPUTs
-ignore the index and are not checked. A stream that keeps all three rules
-sees no change from release 1.0 in any record or in any cycle.
+ignore the index, so of these checks only the format applies to them. A
+stream that keeps all three rules sees no change from release 1.0 in any
+record or in any cycle.
 
 Shared resources and ordering
 =============================
@@ -497,20 +498,21 @@ free.
        make records wait at issue, the instruction FIFO fills and
        ``s_axis_tready`` falls. No record is lost, repeated or reordered.
    * - Ingress beat whose destination is full
-     - The beat is held, ``s_axis_tready`` falls, and no later beat of any
-       kind passes it.
+     - The beat is held, at most one more beat is taken into the input
+       register, ``s_axis_tready`` falls, and no later beat of any kind
+       passes them.
 
 Configuration in flight
 -----------------------
 
-A configuration's first beat waits at the ingress, with ``s_axis_tready``
-low, until every earlier instruction has completed and handed its record to
-the egress. The configuration is then applied. The counters g, k, t and L
-restart at 0, the expander and the reorder buffer are cleared (labels and
-unused corrections of the old session are discarded), and the labels in the
-label store become unspecified. The expander starts tile 0 once beat 70 has
-been accepted. Records of the old session still waiting in the egress leave
-before any record of the new one.
+A configuration's first beat waits at the ingress as a held beat does
+(Shared resources and ordering), until every earlier instruction has
+completed and handed its record to the egress. The configuration is then
+applied. The counters g, k, t and L restart at 0, the expander and the
+reorder buffer are cleared (labels and unused corrections of the old session
+are discarded), and the labels in the label store become unspecified. The
+expander starts tile 0 once beat 70 has been accepted. Records of the old
+session still waiting in the egress leave before any record of the new one.
 
 Errors
 ======
@@ -575,10 +577,11 @@ A beat error is found on the beat that shows it (a missing TLAST on the last
 beat, a cut-short packet on the beat of the other kind). When one beat shows
 several faults, the code is the first that applies in this order:
 ``ERR_KIND``, the length error of the open packet, ``ERR_NOT_CONFIGURED``,
-``ERR_OFFSET_BIT0``, the length error of the beat's own packet. An INPUT with
-a bad format fails with ``ERR_INPUT_FORMAT`` before its index is looked at,
-and an evaluator INPUT is checked for the window, then the correction order,
-then a consumed label.
+``ERR_OFFSET_BIT0``, the length error of the beat's own packet. A correction
+beat with a fault of its own fails with that fault and never ends in
+``ERR_CORRECTION_STALL``. An INPUT with a bad format fails with
+``ERR_INPUT_FORMAT`` before its index is looked at, and an evaluator INPUT is
+checked for the window, then the correction order, then a consumed label.
 
 After an error the engine behaves exactly as follows:
 
@@ -622,9 +625,10 @@ Performance figures
 
 The testbench measures each figure at the ports with ``m_axis_tready`` held
 at 1. Every gate in these programs has its two operands and its result in
-three different banks, as the host's compiler places them. Other placements
-are correct but slower. The targets are in *Neversink-GCE engine
-specification* (Performance targets).
+three different banks, and no instruction reads or writes a bank in a cycle
+in which an earlier instruction's write is booked there, as the host's
+compiler places them. Other placements are correct but slower. The targets
+are in *Neversink-GCE engine specification* (Performance targets).
 
 .. list-table::
    :header-rows: 1
@@ -654,6 +658,7 @@ specification* (Performance targets).
        The largest over the bank combinations run.
    * - ``FIGURE label_interval_cycles X``
      - Evaluator INPUT j, then OUTPUT of its wire, for j = 0 to N - 1, queued
-       at once with the corrections ahead
+       at once, with each correction packet as early as host ordering rule c
+       allows
      - Cycles between the ``REC_DECODE`` records of labels 128 and 640,
        divided by 512

@@ -193,11 +193,11 @@ given as both operands is read once.
 program order, so records leave in program order even where an OUTPUT
 finishes long before an earlier AND.
 
-**Errors.** The sequencer checks evaluator INPUTs against the reorder window
-and the INPUT format, and receives the beat errors of the ingress as markers
-in the instruction stream. On an error it reserves the error record, stops
-issuing and raises ``halted``, after which the ingress accepts and discards
-every beat.
+**Errors.** The sequencer checks the format of every INPUT and the reorder
+window of evaluator INPUTs, and receives the beat errors of the ingress as
+markers in the instruction stream. On an error it reserves the error record,
+stops issuing and raises ``halted``, after which the ingress accepts and
+discards every beat.
 
 Column expander and reorder buffer
 ==================================
@@ -2217,6 +2217,12 @@ and the take the last event before the stall:
      - c + 6
      - c + 9
      - c + 16
+
+At the ports, with the engine otherwise idle, the record's ``m_axis_tvalid``
+rises on the 17th, 19th and 20th rising edge of ``clk`` after the transfer of
+the instruction beat that holds the last take in slot 0, and on the 10th after
+the transfer of beat 2 of the waiting packet when that beat completes the
+state.
 
 The testbench checks each row for equality. If the refill takes the last pair
 out of the gather register, the read-out reads one more row block first, and

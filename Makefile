@@ -5,9 +5,9 @@ DESIGN := gce_engine
 NUM_CORES := 8
 KIT := build/kit
 
-# Grade: 1066 builds releases 1.0 and 1.1 at 1,066.7 MHz; 1200 builds release
-# 1.1's sources afresh at 1,200 MHz (release 2.0) with the same rules, in a
-# folder of its own. The targets g1200-NAME run NAME for that grade.
+# Grade: 1066 builds release 1.2 at 1,066.7 MHz; 1200 builds the grade's
+# sources at 1,200 MHz with the same rules, in a folder of its own, as the
+# first stage of release 2.5. The targets g1200-NAME run NAME for that grade.
 GRADE ?= 1066
 ifeq ($(GRADE),1200)
 GRADE_DIR ?= build/g1200
@@ -54,11 +54,11 @@ include scripts/spare.mk
 
 # Sources, packages first
 RELEASE_RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL_FILES ?= $(RELEASE_RTL_FILES)
 ifeq ($(GRADE),1200)
-RTL_FILES := $(addprefix build/eco1/src/,$(RELEASE_RTL_FILES))
+RTL_FILES := $(addprefix build/g1200/src/,$(RELEASE_RTL_FILES))
 SDC_FUNC := constraints/gce_engine_1200_func.sdc
 else
+RTL_FILES := $(addprefix build/r12/src/,$(RELEASE_RTL_FILES))
 SDC_FUNC := constraints/gce_engine_func.sdc
 endif
 SDC_SHIFT := constraints/gce_engine_shift.sdc
@@ -369,31 +369,28 @@ VIEW_DESIGN=$(DESIGN) VIEW_CORNER=$(1) VIEW_SHARED=$(2) VIEW_DIR=$(or $(3),$(VIE
 endef
 
 # Sign-off: the whole command, then the own scripts on the final layout, for
-# release 1.0 and then for the ECO of release 1.1
-SIGNOFF_OUT := build/signoff/full
+# release 1.2 and for release 2.5
+SIGNOFF_OUT := build/signoff/rel12
 
 # The grid check reads the final DEF with the reduced stack, whose clock
 # non-default rule names no layer above M7
 FINAL_LEFS := $(TECH_LEF) $(sort $(wildcard $(KIT_SOURCE)/lef/asap7sc7p5t_28_*_1x_220121a.lef)) \
 	$(foreach name,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(KIT_SOURCE)/lef/$(name).lef)
 
-# The six layouts are built two at a time, releases 1.0 and 1.1 in one
-# line and the grade's releases 2.1 to 2.4 in the other, then signed off two
-# at a time, the grade's newest first. Three sign-offs at once ran
-# out of the machine's 47 GB. Two side by side share the cores, which can
-# make a gate-level run take about twice as long as alone: each
-# configuration's patience allows for that. Each sign-off runs in full and
-# make fails when any of them fails.
+# The two layouts are built side by side, then signed off side by side. Two
+# sign-offs at once share the cores, which can make a gate-level run take
+# about twice as long as alone: each configuration's patience allows for
+# that. Each sign-off runs in full and make fails when either fails.
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-layouts
-	$(MAKE) --no-print-directory -k -j2 g1200-eco3-signoff g1200-eco2-signoff g1200-eco1-signoff g1200-signoff eco1-signoff signoff-1066
+	$(MAKE) --no-print-directory -k -j2 g1200-rel25-signoff signoff-1066
 
-signoff-layouts: views place-defs eco1-views eco1-synth g1200-eco3-layout
+signoff-layouts: views place-defs g1200-rel25-layout
 
 signoff-1066: views place-defs
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k scan-sim reset-sim check-floorplan check-feed-points || status=1; \
+	signoff run signoff/$(DESIGN)_rel12.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim reset-sim check-floorplan check-feed-points RESET_RTL_DIR=$(R12_SRC)/rtl || status=1; \
 	$(MAKE) --no-print-directory -k clock-report check-slvt check-gds-layers check-views \
 		CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_SPEF_slow=$(VIEWS)/$(DESIGN)_slow.spef \
 		CLOCK_SPEF_fast=$(VIEWS)/$(DESIGN)_fast.spef || status=1; \
@@ -452,19 +449,12 @@ path-groups-final:
 	grep -E '^path group|^tns' $(GROUPS_FINAL)/paths_slow.log
 
 clean:
-	rm -rf $(BUILD) $(KIT) build/eco1 build/g1200
+	rm -rf $(BUILD) $(KIT) build/eco1 build/r12 build/g1200 build/g1200_eco1 build/g1200_eco2
 
-# Release 1.1
-include eco/eco1.mk
+# Sources of releases 1.2 and 2.5, and their sign-off
+include eco/port_faults.mk
 
-# Release 2.0
+# The grade's layout, then its SRAM clock gates and spare cells
 include g1200/g1200.mk
-
-# Release 2.2
 include eco/g1200_eco1.mk
-
-# Release 2.3
 include eco/g1200_eco2.mk
-
-# Release 2.4
-include eco/g1200_eco3.mk

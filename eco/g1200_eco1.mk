@@ -1,5 +1,5 @@
-# Release 2.2: the grade's SRAM clocks gated by their access enables, as a
-# power ECO on release 2.1's final layout
+# The grade's SRAM clocks gated by their access enables, as a power ECO on
+# the grade's final layout (first made for release 2.2)
 
 G1200_ECO1 := build/g1200_eco1
 G1200_ECO1_PATCH := eco/sram_clock_gate.patch
@@ -10,23 +10,22 @@ G1200_ECO1_NETLIST := $(G1200_ECO1)/synth/$(DESIGN).v
 G1200_ECO1_RESULTS := $(G1200)/flow/results/asap7/$(DESIGN)/power
 G1200_ECO1_LOGS := $(G1200)/flow/logs/asap7/$(DESIGN)/power
 G1200_ECO1_VIEWS := $(G1200_ECO1)/views
-G1200_ECO1_SIGNOFF_OUT := build/signoff/g1200_eco1
 G1200_SDC_FUNC := constraints/gce_engine_1200_func.sdc
 
 .PHONY: g1200-eco1-src g1200-eco1-synth g1200-eco1 g1200-eco1-gds g1200-eco1-finish g1200-eco1-views \
-	g1200-eco1-layout g1200-eco1-signoff g1200-eco1-checks g1200-eco1-paths
+	g1200-eco1-layout g1200-eco1-checks g1200-eco1-paths
 
-# The grade's own copy of release 1.1's changed sources, with the clock gate
-# patch, and the grade's design file pointed at it
+# The grade's sources with the clock gate patch, and the grade's design file
+# pointed at them
 g1200-eco1-src: $(G1200_ECO1_SRC)/.applied
 
-$(G1200_ECO1_SRC)/.applied: $(G1200_ECO1_PATCH) $(ECO1_SRC)/.applied $(G1200_DESIGN)
+$(G1200_ECO1_SRC)/.applied: $(G1200_ECO1_PATCH) $(G1200_BASE_SRC)/.applied $(G1200_DESIGN)
 	rm -rf $(G1200_ECO1_SRC)
 	mkdir -p $(G1200_ECO1_SRC)
-	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb $(G1200_ECO1_SRC)/
-	patch -p1 -s -d $(G1200_ECO1_SRC) < $(G1200_ECO1_PATCH)
-	sed -e 's|"$(ECO1_SRC)/|"$(G1200_ECO1_SRC)/|g' $(G1200_DESIGN) > $(G1200_ECO1_DESIGN)
-	! grep -q '"$(ECO1_SRC)/' $(G1200_ECO1_DESIGN)
+	cp -r $(G1200_BASE_SRC)/rtl $(G1200_BASE_SRC)/model $(G1200_BASE_SRC)/tb $(G1200_ECO1_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(G1200_ECO1_SRC) < $(G1200_ECO1_PATCH)
+	sed -e 's|"$(G1200_BASE_SRC)/|"$(G1200_ECO1_SRC)/|g' $(G1200_DESIGN) > $(G1200_ECO1_DESIGN)
+	! grep -q '"$(G1200_BASE_SRC)/' $(G1200_ECO1_DESIGN)
 	touch $@
 
 $(G1200_ECO1_RTL): $(G1200_ECO1_SRC)/.applied ;
@@ -43,7 +42,7 @@ $(G1200_ECO1_NETLIST): $(G1200_ECO1_SRC)/.applied $(G1200_SDC_FUNC) tools/synth.
 		|| (tail -20 $(dir $@)synth.log; exit 1)
 	grep -A7 '^cells' $(dir $@)synth.log
 
-# The ECO on release 2.1's final database, as the routed stage of a flow
+# The ECO on the grade's final database, as the routed stage of a flow
 # variant of the grade, named power so as not to share release 1.1's
 # variant name in the grade's flow folders
 g1200-eco1: g1200-layout
@@ -106,13 +105,6 @@ $(G1200_ECO1_VIEWS)/.made: $(G1200_ECO1_RESULTS)/6_final.gds $(VIEW_INPUTS)
 	touch $@
 
 g1200-eco1-layout: g1200-eco1-src g1200-eco1-views g1200-eco1-synth
-
-# Sign-off of the ECO, then the own scripts on its layout
-g1200-eco1-signoff: g1200-eco1-layout
-	status=0; \
-	signoff run signoff/$(DESIGN)_1200_eco1.toml --out $(G1200_ECO1_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory g1200-eco1-checks || status=1; \
-	exit $$status
 
 # The grade's checks and clock aims on the ECO's layout, the SRAM advance at
 # SS and FF among them

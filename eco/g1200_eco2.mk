@@ -1,4 +1,4 @@
-# Release 2.3: spare cell modules on release 2.2's final layout
+# Spare cell modules on the grade's gated final layout (first made for release 2.3)
 
 G1200_ECO2 := build/g1200_eco2
 G1200_ECO2_VARIANT ?= spare
@@ -6,7 +6,6 @@ G1200_ECO2_RESULTS = $(G1200)/flow/results/asap7/$(DESIGN)/$(G1200_ECO2_VARIANT)
 G1200_ECO2_LOGS = $(G1200)/flow/logs/asap7/$(DESIGN)/$(G1200_ECO2_VARIANT)
 G1200_ECO2_DIR = $(G1200_ECO2)/$(G1200_ECO2_VARIANT)
 G1200_ECO2_VIEWS = $(G1200_ECO2_DIR)/views
-G1200_ECO2_SIGNOFF_OUT = build/signoff/g1200_eco2_$(G1200_ECO2_VARIANT)
 G1200_ECO2_START := $(G1200_ECO1_RESULTS)/6_final
 G1200_ECO2_CONGESTION := $(G1200)/flow/reports/asap7/$(DESIGN)/base/congestion.rpt
 
@@ -14,7 +13,7 @@ G1200_ECO2_CONGESTION := $(G1200)/flow/reports/asap7/$(DESIGN)/base/congestion.r
 G1200_ECO2_ONLY ?= 0
 
 .PHONY: g1200-eco2-plan g1200-eco2 g1200-eco2-gds g1200-eco2-finish g1200-eco2-views g1200-eco2-layout \
-	g1200-eco2-signoff g1200-eco2-checks g1200-eco2-paths spare-report-eco2
+	g1200-eco2-checks g1200-eco2-paths spare-report-eco2
 
 # Clock pin slews of release 2.2 at TT, where sign-off's clock pin limit binds, and its
 # registers' setup slack at SS and hold slack at FF
@@ -105,13 +104,6 @@ $(G1200_ECO2_VIEWS)/.made: $(G1200_ECO2_RESULTS)/6_final.gds $(VIEW_INPUTS)
 	touch $@
 
 g1200-eco2-layout: g1200-eco1-layout g1200-eco2-views
-
-# Sign-off of release 2.3, then the own scripts on its layout
-g1200-eco2-signoff: g1200-eco2-layout
-	status=0; \
-	signoff run signoff/$(DESIGN)_1200_eco2.toml --out $(G1200_ECO2_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory g1200-eco2-checks || status=1; \
-	exit $$status
 
 # The grade's checks and clock aims on release 2.3's layout, and the spare report
 g1200-eco2-checks:

@@ -32,6 +32,12 @@ proc port_register_insts {} {
     return [dict values $found]
 }
 
+# Read the functional constraints again, now that the parasitics are
+# extracted, so that the port budgets refer to the register that sign-off
+# picks for the mean clock arrival. Read before the extraction they referred
+# to another, and the ingress hold read 13 ps above sign-off's (run r26).
+read_sdc -mode func $::env(ECO_SDC_FUNC)
+
 # Give each port register the SLVT flop of its size, whose setup time at the
 # slow corner is about 15 ps under the RVT flop's. The footprint is the same,
 # so the routing stands. Earlier repairs size these registers for area and

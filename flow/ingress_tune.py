@@ -16,11 +16,12 @@ def read_table(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "base" and len(words) == 4:
-                base[words[1]] = (float(words[2]), float(words[3]))
-            elif words[0] == "option" and len(words) == 6:
+            if words[0] == "base" and len(words) == 5:
+                base[words[1]] = (float(words[2]), float(words[3]), float(words[4]))
+            elif words[0] == "option" and len(words) == 7:
                 register, cell, master = words[1], words[2], words[3]
-                options.setdefault(register, {}).setdefault(cell, {})[master] = (float(words[4]), float(words[5]))
+                options.setdefault(register, {}).setdefault(cell, {})[master] = (
+                    float(words[4]), float(words[5]), float(words[6]))
             else:
                 sys.exit(f"ingress tune: unread line in {path}: {line.strip()}")
     return base, options
@@ -45,8 +46,13 @@ def main():
     for register in sorted(registers):
         setups = [tables[corner][0][register][0] for corner in CORNERS]
         holds = [tables[corner][0][register][1] for corner in CORNERS]
+        onwards = [tables[corner][0][register][2] for corner in CORNERS]
         if min(setups) >= options.setup_aim and min(holds) >= options.hold_aim:
             continue
+
+        # The paths that start at the register keep the setup aim, or what
+        # they have where that is less
+        onward_floor = min(options.setup_aim, min(onwards))
 
         # Every choice of one threshold or none for each cell on the path,
         # its setup and hold at each corner
@@ -54,16 +60,19 @@ def main():
         choices = [[None] + sorted(tables["slow"][1][register][cell]) for cell in cells]
         best = None
         for combination in itertools.product(*choices):
-            new_setups, new_holds = list(setups), list(holds)
+            new_setups, new_holds, new_onwards = list(setups), list(holds), list(onwards)
             swaps = []
             for cell, master in zip(cells, combination):
                 if master is None:
                     continue
                 for index, corner in enumerate(CORNERS):
-                    change_setup, change_hold = tables[corner][1][register][cell][master]
+                    change_setup, change_hold, change_onward = tables[corner][1][register][cell][master]
                     new_setups[index] += change_setup
                     new_holds[index] += change_hold
+                    new_onwards[index] += change_onward
                 swaps.append((cell, master))
+            if min(new_onwards) < onward_floor:
+                continue
             margin = min(min(new_setups) - options.setup_aim, min(new_holds) - options.hold_aim)
             key = (margin >= 0, -len(swaps) if margin >= 0 else 0, margin)
             if best is None or key > best[0]:

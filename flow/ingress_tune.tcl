@@ -2,8 +2,9 @@
 
 # Time the routed design at one corner as sign-off does (parasitics read
 # ahead of the constraints), with the threshold swaps of TUNE_SWAPS applied,
-# and write for each ingress register its setup and hold slack and the change
-# that each other threshold of a cell on its input path would make to them.
+# and write for each ingress register its setup and hold slack, the setup
+# slack of the paths that start at it, and the change that each other
+# threshold of a cell on its input path would make to them.
 foreach lib $::env(TUNE_LIBS) {
     read_liberty $lib
 }
@@ -88,6 +89,25 @@ proc register_hold {pin scan_pin} {
     return $hold
 }
 
+# A register's setup on the paths that start at it, which a slower
+# threshold of the register itself makes longer
+proc output_setup {register} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $register -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+# Report the design's worst slacks with the swaps so far, ahead of the
+# trial swaps. After the trials the worst slack that the timer reports can be
+# out of date, though each slack read at a pin stays right.
+report_worst_slack -max
+report_worst_slack -min
+
 set out [open $::env(TUNE_OUT) w]
 set count 0
 foreach register [get_cells u_ingress.beat_*] {
@@ -96,20 +116,20 @@ foreach register [get_cells u_ingress.beat_*] {
     set scan_pin [get_pins [get_full_name $register]/SI]
     set setup [get_property $pin slack_max]
     set hold [register_hold $pin $scan_pin]
-    puts $out "base [get_full_name $register] $setup $hold"
+    set onward [output_setup $register]
+    puts $out "base [get_full_name $register] $setup $hold $onward"
     foreach cell [concat [list $register] [input_path_cells $register]] {
         set master [get_property $cell ref_name]
         foreach other [other_thresholds $master] {
             replace_cell $cell [get_lib_cells */$other]
             set changed_setup [get_property $pin slack_max]
             set changed_hold [register_hold $pin $scan_pin]
+            set changed_onward [output_setup $register]
             replace_cell $cell [get_lib_cells */$master]
-            puts $out "option [get_full_name $register] [get_full_name $cell] $other [expr {$changed_setup - $setup}] [expr {$changed_hold - $hold}]"
+            puts $out "option [get_full_name $register] [get_full_name $cell] $other [expr {$changed_setup - $setup}] [expr {$changed_hold - $hold}] [expr {$changed_onward - $onward}]"
         }
     }
     incr count
 }
 close $out
-report_worst_slack -max
-report_worst_slack -min
 puts "ingress tune: $count registers written to $::env(TUNE_OUT)"

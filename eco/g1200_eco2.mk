@@ -129,3 +129,13 @@ spare-report-eco2:
 g1200-eco2-paths:
 	$(MAKE) --no-print-directory GRADE=1200 path-groups-final RESULTS=$(G1200_ECO2_RESULTS) \
 		GROUPS_FINAL=$(G1200_ECO2_DIR)/path_groups_final
+
+# Picture of release 2.5's placement for the README: macros named, cells by
+# unit, and each spare module ringed at its first register
+.PHONY: picture
+picture: g1200-eco2-gds
+	$(MAKE) --no-print-directory doc/layout.png
+
+doc/layout.png: $(G1200_ECO2_RESULTS)/6_final.def scripts/layout_picture.py
+	$(CHECK_PYTHON) scripts/layout_picture.py $< $@ --width 800 $(foreach lef,$(FINAL_LEFS),--lef $(lef)) \
+		--mark '^spare_.*_sdfh0$$' --mark-label 'spare module'

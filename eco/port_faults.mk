@@ -70,13 +70,3 @@ g1200-rel25-signoff: g1200-rel25-layout
 	signoff run signoff/$(DESIGN)_1200_rel25.toml --out $(G1200_REL25_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory g1200-eco2-checks || status=1; \
 	exit $$status
-
-# Picture of release 2.5's placement for the README: macros named, cells by
-# unit, and each spare module ringed at its first register
-.PHONY: picture
-picture: g1200-eco2-gds
-	$(MAKE) --no-print-directory doc/layout.png
-
-doc/layout.png: $(G1200_ECO2_RESULTS)/6_final.def scripts/layout_picture.py
-	$(CHECK_PYTHON) scripts/layout_picture.py $< $@ --width 800 $(foreach lef,$(FINAL_LEFS),--lef $(lef)) \
-		--mark '^spare_.*_sdfh0$$' --mark-label 'spare module'

@@ -214,6 +214,10 @@ def main():
     parser.add_argument("--slew-limit", type=float, default=56.0, help="slowest clock pin a register may join, ps")
     parser.add_argument("--per-branch", type=int, default=2, help="modules on one net above the leaves")
     parser.add_argument("--branch-slew", type=float, default=45.0, help="slowest pin of a net above the leaves that a register may join, ps")
+    parser.add_argument("--stub-slew", type=float, default=0.45,
+                        help="slew that a stub adds on a net above the leaves, ps per um")
+    parser.add_argument("--stub-slew-limit", type=float, default=58.0,
+                        help="slowest estimate at a register's clock pin on a net above the leaves, ps")
     parser.add_argument("--branch", type=float, default=8.0, help="longest new branch on a flop's own output, um")
     parser.add_argument("--only", type=int, default=0, help="keep only this many modules, one a unit first (a trial)")
     parser.add_argument("--out", required=True)
@@ -591,17 +595,25 @@ def main():
     # Clock: the nearest free ungated leaf within the stub, else the nearest ungated net above the
     # leaves whose pins there are fast, at most two modules a net; where neither lies within the stub,
     # the nearest free leaf, whose strong driver keeps a long stub's slew low, and then the others
-    def fast_branch(name, point):
+    # A stub on such a net adds slew as well: release 2.5's first plan put a register 52.3 um from pins at
+    # 40.5 ps, and sign-off read 63.6 ps at its clock pin, so the nearest pin and the stub's estimate must
+    # stay 2 ps inside sign-off's 60 ps. The leaves' own limit is tighter, since a leaf that is refused
+    # sends the module to a branch; a refused branch sends it to share a leaf, which read 61.7 ps with
+    # two modules on one leaf.
+    def fast_branch(name, point, stub):
         pins = [(manhattan(point, centres[inst]), slew_of.get((name, inst), 0.0)) for inst, _ in nets[name]["pins"]
                 if inst in centres and inst != driver.get(name)]
-        return bool(pins) and min(pins)[1] <= args.branch_slew
+        if not pins:
+            return False
+        slew = min(pins)[1]
+        return slew <= args.branch_slew and slew + args.stub_slew * stub <= args.stub_slew_limit
     taken, loads = set(), {}
     def choose(m, limit, leaves_first):
         point = (m["x"], m["y"])
         pool = clock_grid.near(point, limit)
         leaf_choices = sorted((d, n) for n, d in pool.items() if n in leaves and n not in taken)
         branch_choices = sorted((d, n) for n, d in pool.items() if n in branches and loads.get(n, 0) < args.per_branch
-                                and fast_branch(n, point))
+                                and fast_branch(n, point, d))
         choices = (leaf_choices or branch_choices) if leaves_first else sorted(leaf_choices[:1] + branch_choices[:1])
         if not choices:
             return False

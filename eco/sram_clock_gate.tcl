@@ -74,6 +74,34 @@ foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
     dict set start_arrival $name [clock_arrival $name]
 }
 
+# Keep each macro at least SRAM_ADVANCE_LEAST (ps) ahead of the mean clock
+# arrival of the registers that drive its inputs: the aim is 30 to 55 ps at
+# SS, and the sizing below stops within 2 ps of its target. Release 2.5's
+# tree left a reorder macro 31.9 ps ahead before the gates, and 29.8 ps
+# after them (run r26).
+set advance_least 34.0
+if {[info exists ::env(SRAM_ADVANCE_LEAST)]} {
+    set advance_least $::env(SRAM_ADVANCE_LEAST)
+}
+foreach name [dict keys $start_arrival] {
+    set sum 0.0
+    set count 0
+    foreach start [get_fanin -to [get_pins -quiet $name/* -filter "direction == input"] -startpoints_only] {
+        if {![get_property $start is_register_clock]} continue
+        set arrival [get_property $start arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} continue
+    set latest [expr {$sum / $count - $advance_least}]
+    if {[dict get $start_arrival $name] > $latest} {
+        puts [format "sram clock gate: %s aimed at %.1f ps, %.1f ps ahead of its driving registers, not at %.1f ps" \
+            $name $latest $advance_least [dict get $start_arrival $name]]
+        dict set start_arrival $name $latest
+    }
+}
+
 # Track the edits so that global routing updates the nets they touch
 global_route -start_incremental
 
@@ -237,7 +265,7 @@ set gate_delays {
 }
 
 # Each gate's size and threshold keeps its macro's clock arrival closest to
-# release 2.1's: from the arrival measured on the routed gates, the gate
+# its aim above: from the arrival measured on the routed gates, the gate
 # whose delay in the table makes up the difference; where even the fastest
 # gate leaves the macro late, its buffer takes the next faster threshold of
 # the same footprint, unless its feed also clocks the ingress input
@@ -253,7 +281,7 @@ for {set round 1} {$round <= 5} {incr round} {
         set shift [expr {[clock_arrival $macro_name] - [dict get $start_arrival $macro_name]}]
         set master [[$gate getMaster] getName]
         set buffer [dict get $gate_buffer [$gate getName]]
-        puts [format "sram clock gate: round %d %s %s behind %s, clock %+.1f ps from release 2.1" \
+        puts [format "sram clock gate: round %d %s %s behind %s, clock %+.1f ps from its aim" \
             $round $macro_name $master [[$buffer getMaster] getName] $shift]
         dict set tried [$gate getName] $master $shift
         if {$round == 5 || abs($shift) <= $tolerance} continue

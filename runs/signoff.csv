@@ -109,6 +109,28 @@ gce_engine_1200_eco3,setup_slack_ns,0.007006
 gce_engine_1200_eco3,synth_cells,40693
 gce_engine_1200_eco3,timed_endpoints,57592
 gce_engine_1200_eco3,wire_length_um,596027
+gce_engine_1200_rel25,and_gates_per_us,60.0024
+gce_engine_1200_rel25,and_latency_by_units,63
+gce_engine_1200_rel25,bench_and_interval_cycles,20
+gce_engine_1200_rel25,bench_and_latency_cycles,27
+gce_engine_1200_rel25,bench_label_interval_cycles,5
+gce_engine_1200_rel25,bench_round_units,2
+gce_engine_1200_rel25,bench_xor_dependent_cycles,1
+gce_engine_1200_rel25,cell_area_um2,8601.31
+gce_engine_1200_rel25,core_area_um2,37365.3
+gce_engine_1200_rel25,die_area_um2,39041.6
+gce_engine_1200_rel25,excepted_endpoints,20
+gce_engine_1200_rel25,exceptions,12
+gce_engine_1200_rel25,hold_slack_ns,0.009047
+gce_engine_1200_rel25,labels_per_us,240.01
+gce_engine_1200_rel25,max_delays_ns,5.8333
+gce_engine_1200_rel25,period_ns,0.8333
+gce_engine_1200_rel25,power_mw,46.3122
+gce_engine_1200_rel25,round_units_built,2
+gce_engine_1200_rel25,setup_slack_ns,0.004656
+gce_engine_1200_rel25,synth_cells,40426
+gce_engine_1200_rel25,timed_endpoints,57597
+gce_engine_1200_rel25,wire_length_um,585484
 gce_engine_eco1,and_interval_by_units,40
 gce_engine_eco1,and_latency_by_units,63
 gce_engine_eco1,bench_and_interval_cycles,20
@@ -131,3 +153,25 @@ gce_engine_eco1,setup_slack_ns,0.023636
 gce_engine_eco1,synth_cells,40278
 gce_engine_eco1,timed_endpoints,57362
 gce_engine_eco1,wire_length_um,586877
+gce_engine_rel12,and_interval_by_units,40
+gce_engine_rel12,and_latency_by_units,63
+gce_engine_rel12,bench_and_interval_cycles,20
+gce_engine_rel12,bench_and_latency_cycles,27
+gce_engine_rel12,bench_label_interval_cycles,5
+gce_engine_rel12,bench_round_units,2
+gce_engine_rel12,bench_xor_dependent_cycles,1
+gce_engine_rel12,cell_area_um2,8412.63
+gce_engine_rel12,core_area_um2,37365.3
+gce_engine_rel12,die_area_um2,39041.6
+gce_engine_rel12,excepted_endpoints,20
+gce_engine_rel12,exceptions,12
+gce_engine_rel12,hold_slack_ns,0.01238
+gce_engine_rel12,label_interval_by_units,10
+gce_engine_rel12,max_delays_ns,5.9375
+gce_engine_rel12,period_ns,0.9375
+gce_engine_rel12,power_mw,70.6145
+gce_engine_rel12,round_units_built,2
+gce_engine_rel12,setup_slack_ns,0.016628
+gce_engine_rel12,synth_cells,40265
+gce_engine_rel12,timed_endpoints,57366
+gce_engine_rel12,wire_length_um,589161

@@ -855,3 +855,55 @@ Spares left
 
 The scan chains keep their lengths, 841 flops in chains 0 to 10 and 840 in
 the rest, and every ``scan_out`` its polarity.
+
+Releases 1.2 and 2.5: the port faults mended
+============================================
+
+Release 1.2 replaces release 1.1 and release 2.5 replaces release 2.4, with
+the same die, pins, pin order, feed points, grid, view names and scan
+ports. Both are new layouts, so every mask changes and the views must be
+taken again. At the ports they differ from releases 1.1 and 2.4 only in the
+three mended faults (*Neversink-GCE engine interface*, Correction order,
+Host ordering rule): an INPUT outside the window fails with
+``ERR_OT_WINDOW`` whatever the timing, and on release 2.5 a beat of another
+kind behind a correction packet that must stall ends in
+``ERR_CORRECTION_STALL``. A driver that keeps the host rules sees no
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.5
+   * - Power at the workload
+     - 70.6 mW
+     - 46.3 mW, an estimate
+   * - Current a rail at 0.7 V
+     - 100.9 mA
+     - 66.2 mA
+   * - Drop, VDD / VSS
+     - 2.34% / 1.94%
+     - 1.45% / 1.17%
+   * - Setup at SS / least hold
+     - +16.6 ps / +12.4 ps (FF)
+     - +4.7 ps / +9.0 ps (FF)
+   * - Port registers from the mean, SS / FF
+     - within sign-off's port window
+     - +16.1 to +28.7 / -6.4 to -0.8 ps
+   * - Scan chains
+     - 16 of 834 and 835 flops
+     - 16 of 841 flops, every output non-inverted
+
+Release 2.5 draws 0.2 mA a rail less than release 2.4, and the grade's
+drop leaves the chip more than release 1.1 did. Release 1.2 draws 100.9 mA
+a rail, 0.5 mA more than release 1.1, with the same drop in the block
+(VDD 2.34%, 16.4 mV; VSS 1.94%, 13.6 mV), so it leaves the chip 4.6 mV on
+VDD and 7.4 mV on VSS. A chip grid that uses the whole of release 1.1's
+share (4.7 and 7.5 mV at 100.4 mA) drops about 4.72 and 7.54 mV at release
+1.2's current, 0.1 mV over what release 1.2 leaves on each rail: check the
+chip's grid at 100.9 mA before it takes release 1.2.
+
+The spare modules of release 2.5 are placed again on its own layout; a
+later metal-only change uses release 2.5's inventory, named as in release
+2.3, not release 2.4's.

@@ -413,20 +413,24 @@ let such an INPUT wait for its label, and it could stall until reset. A
 skipped index holds L, so a later INPUT fails with ``ERR_OT_WINDOW`` once its
 index is 256 or more past the skipped one.
 
-Releases up to 2.3, and release 1.1 of the 1,066.7 MHz line, do not detect a
-breach of rule c or a skipped index that leaves a correction packet waiting,
-and can stall until reset. From release 2.4 the 1,200 MHz grade ends such a
-stall in ``ERR_CORRECTION_STALL``. The outcome follows from stream order
+Releases up to 2.3, and releases 1.1 and 1.2 of the 1,066.7 MHz line, do not
+detect a breach of rule c or a skipped index that leaves a correction packet
+waiting, and can stall until reset. From release 2.4 the 1,200 MHz grade ends
+such a stall in ``ERR_CORRECTION_STALL``. The outcome follows from stream order
 alone. Once every instruction ahead of correction packet t has completed, the
 packet is taken exactly when L >= 128(t - 4) + 116, with L counted past the
 16-bit wrap. Otherwise the engine ends in ``ERR_CORRECTION_STALL``, whose
-record follows the records of every instruction ahead. A breach of rule c
-that keeps L at or above that bound is absorbed and completes with the same
-records in the same cycles as a stream that keeps the rule. A skipped index k
-ends in ``ERR_CORRECTION_STALL`` at the first correction packet t with
-128(t - 4) + 116 > k, unless an INPUT 256 or more past k stands ahead of that
-packet, which fails with ``ERR_OT_WINDOW`` first. Rule c stands as written,
-because it is the rule that you can keep without knowing the engine's buffers.
+record follows the records of every instruction ahead. From release 2.5 the
+stall also comes before the fault of a beat of another kind, or of kind 3,
+right behind beat 0 or beat 1 of the packet, which release 2.4 reported in its
+place. A correction beat with a fault of its own fails with that fault
+(Errors). A breach of rule c that keeps L at or above that bound is absorbed
+and completes with the same records in the same cycles as a stream that keeps
+the rule. A skipped index k ends in ``ERR_CORRECTION_STALL`` at the first
+correction packet t with 128(t - 4) + 116 > k, unless an INPUT 256 or more past
+k stands ahead of that packet, which fails with ``ERR_OT_WINDOW`` first. Rule c
+stands as written, because it is the rule that you can keep without knowing the
+engine's buffers.
 
 Correction order
 ================
@@ -435,9 +439,11 @@ This check is part of release 1.1. Let C be the number of correction packets
 of the session whose beat 63 has been accepted. C is 0 after reset and when a
 configuration is applied. An evaluator INPUT that refers to session label
 n = L + d breaches rule b when floor(n / 128) >= C, with C taken when the
-INPUT's beat is accepted, not when the INPUT issues. A correction beat
-accepted after the INPUT's beat never makes it legal, and the outcome does not
-depend on FIFO depth, hash load or ``m_axis_tready``.
+INPUT's beat is accepted, not when the INPUT issues. A correction beat accepted after
+the INPUT's beat never makes it legal, and the outcome does not depend on FIFO
+depth, hash load or ``m_axis_tready``. Releases 1.1 to 2.4 could fail an INPUT
+outside the window with ``ERR_CORRECTION_ORDER`` in place of ``ERR_OT_WINDOW``
+when it issued while the oldest index moved. Releases 1.2 and 2.5 cannot.
 
 The engine holds L and the index in 16 bits, so it knows the tile of n only
 modulo 512, as index bits [15:7]. For an INPUT inside the window that tile

@@ -2539,3 +2539,140 @@ Runs
        sign-off in the working build
    * - r25
      - Release 2.4: a clean build of the six releases and the release run
+
+Releases 1.2 and 2.5: three faults at the ports mended
+======================================================
+
+Release 1.2 of the 1,066.7 MHz line and release 2.5 of the 1,200 MHz grade
+mend three faults that show at the ports. Both are laid out afresh from their
+sources, release 1.2 with release 1.0's flow and release 2.5 with release
+2.1's flow, followed by release 2.2's SRAM clock gate stage and release 2.3's
+spare cell stage on the grade's own routed database. Function, pins, outline,
+constraints, limits and flow settings are otherwise those of releases 1.1 and
+2.4. The RTL, model and testbench changes are ``eco/port_faults.patch`` (both
+lines) and ``eco/stall_first.patch`` (the grade only, after
+``eco/correction_stall.patch``). Releases 1.0, 1.1 and 2.0 to 2.4 and their
+ECO scripts are built at their own commits (README, Releases).
+
+The window error does not depend on timing
+-------------------------------------------
+
+The reorder buffer reports ``OT_WAIT`` for every query made while the oldest
+index moves, that is in a cycle with a take or with the oldest label
+consumed. The sequencer of releases 1.1 to 2.4 turned every status of an
+INPUT with the order flag into a refusal, so such an INPUT could fail with ``ERR_CORRECTION_ORDER``
+before its window status was known. The reorder buffer now registers that
+the index moved (``u_reorder.ot_moving``, beside ``ot_status``), and the
+sequencer refuses a flagged INPUT only on a status from a settled index
+(``issue_refuse``). On a status read while the index moves the INPUT waits
+and queries again. The oldest index moves one label a cycle, only over
+consumed labels, and the waiting INPUT takes none, so the index settles after
+one cycle for each consumed label above it. Once settled, ``OT_WAIT`` still refuses the INPUT,
+because a correction accepted after its beat never makes it legal.
+
+The stall comes first in the stream
+-----------------------------------
+
+In release 2.4 a beat of another kind right behind beat 0 or beat 1 of a
+correction packet that must stall (a kind-3 beat, an instruction beat or a
+configuration beat, which cuts the packet short) posted its own error at
+once through the instruction FIFO, ahead of the stall. The ingress now holds
+such a beat at the head while a correction beat waits in the correction FIFO
+(``head_waits``), and the stall state takes the held beat in place of the
+waiting correction beat:
+
+   ``stall_state = held_valid & (cor_entry_valid[1] | head_waits) &
+   ~ins_entry_valid[0] & ~ins_valid & stall_idle & stall_blocked``
+
+The read-out term holds only while the load stands at column 0 of a new
+tile, so a held beat behind a packet that loads in mid-packet waits only
+until the FIFO drains and then posts its own error. The stall marker writes
+a zero code into the first slot, so the record leaves with code 10 whatever
+the held beat's code. A correction beat with a fault of its own is posted at
+once, as before, and never ends in ``ERR_CORRECTION_STALL``. With legal
+beats the stall state, the filter and the record cycles are release 2.4's.
+Release 1.2 has no stall detector, and a stream that stalls it waits until
+reset as in release 1.1.
+
+The hash unit's checks in mode shift
+------------------------------------
+
+The five protocol assertions at the end of ``gce_hash`` were qualified by the
+internal reset alone. In mode shift that reset is held inactive and every
+clock gate is open, so the RTL, which carries no scan chains, runs its logic
+from an arbitrary state and could fire them. The assertions now hold only
+with ``scan_en`` low, once a core reset has acted since time zero or since
+the last cycle with ``scan_en`` high (``checks_armed``, a simulation flag
+that drives nothing). The function is unchanged.
+
+Layouts
+-------
+
+Release 1.2 runs release 1.0's flow unchanged. Release 2.5 runs the grade's
+flow with four changes, each found on its first layouts (run r26):
+
+- The grade's timing ECO reads its functional constraints again after
+  extraction, so that the port budgets refer to the register that sign-off
+  picks for the mean clock arrival. Read first, they made the ECO read the
+  ingress hold 13 ps above sign-off's and add no delay cell.
+- The ingress tuning stage keeps each register's onward setup at its aim,
+  or at what it has where that is less, when it changes the register's
+  threshold. A slower ``beat_last`` had cost the head path 20 ps.
+- The SRAM clock gate stage aims each SRAM at its arrival in the tree, or
+  earlier where that leaves it less than 34 ps ahead of its driving
+  registers.
+- The spare plan adds 0.45 ps a um of stub to the nearest pin's slew on a
+  net above the leaves, and refuses the net above 58 ps at TT.
+
+Release 2.5's figures
+---------------------
+
+The figures are the working build's sign-offs and own checks (run r26).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Release 1.2
+     - Release 2.5
+     - Met
+   * - SIGNOFF PASS, every own check passing
+     - yes, 29 passed
+     - yes, 30 passed; the seed SRAM's advance open
+     - yes
+   * - Setup at SS, func
+     - +16.6 ps
+     - +4.7 ps
+     - yes
+   * - Hold, both modes, every corner, and the grade's 8 ps
+     - +12.4 ps (FF)
+     - +9.0 ps (FF)
+     - yes
+   * - Ingress at SS, setup / hold
+     - within the figures above
+     - +5.2 / +15.8 ps (the tuning stage's reading)
+     - yes
+   * - Power, the grade's 75.7 mW and release 2.3's 46.71 mW
+     - 70.6 mW
+     - 46.31 mW, an estimate
+     - yes
+   * - Largest clock pin slew at TT, at most 60 ps
+     - 27.8 ps
+     - 54.5 ps, at a spare register
+     - yes
+   * - SRAM advance at SS, 30 to 55 ps
+     - n/a
+     - 27.4 to 46.9 ps
+     - no
+   * - Scan chains
+     - 16 of 834 and 835 flops
+     - 16 of 841 flops
+     - yes
+   * - Planted faults caught
+     - 14 of 14
+     - 18 of 18
+     - yes
+
+The spare modules are re-planned on release 2.5's own layout: every logic
+cell lies within 24.6 um of one, with ingress 11, expander 8, hash 6,
+sequencer 11, reorder 4, label store 3 and egress 5 modules.

@@ -190,7 +190,8 @@ fails a bench that runs on the netlists when it binds into a module of the
 design (item ``bench/inside`` of the design check). Verilator accepts a bind
 whose module has no instance, as in a flattened netlist, and binds nothing.
 The extra bench names the engine bench's files again, so if you change them,
-change its list in ``signoff/gce_engine.toml`` to match.
+change its list in each configuration (``signoff/gce_engine_rel12.toml``
+and ``signoff/gce_engine_1200_rel25.toml``) to match.
 
 Figures
 =======
@@ -225,8 +226,12 @@ Coverage and mutants
 ====================
 
 The figures below come from run base_source (``signoff run
-signoff/gce_engine.toml --only lock,design,bench,coverage,mutants``), with
-the two extra benches. Coverage is the same with the engine bench alone.
+signoff/gce_engine.toml --only lock,design,bench,coverage,mutants``, release
+1.0's sources), with the two extra benches. Coverage is the same with the
+engine bench alone. On the sources of releases 1.2 and 2.5 the sign-offs
+of run r26 read 99.8% of lines, 99.7% of branches, 96.7% of mutants and
+100% of control mutants; at a release, which counts the design's own bench
+alone, 93.3% of mutants.
 
 .. list-table::
    :header-rows: 1
@@ -579,6 +584,63 @@ because the first slot's live flag now takes the flag through its scan
 input. With the flag's gate moved onto a register's output on a copy of the
 netlist, the trace stopped at the gate and the shift simulation failed.
 
+Releases 1.2 and 2.5: the port faults
+=====================================
+
+``eco/port_faults.patch`` adds the cases of both lines and
+``eco/stall_first.patch`` those of the grade, and both change the model
+where it differed from the interface. The cases go into existing runs after
+their earlier content, so the twelve runs stay within the design check's
+limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Run
+     - Programs
+     - What they hold
+   * - ``window``
+     - ``order_timing_take``, ``order_timing_holes_0`` to ``_3``
+     - A garbler INPUT, then in one beat an evaluator INPUT of label 0 and
+       one of index 431 with corrections 0 to 2 only: the garbler label,
+       then ``ERR_OT_WINDOW`` with the instruction in [63:32]. The holes
+       programs take labels 1 to 5 first, so the take of label 0 moves L
+       from 0 to 6, with 0 to 3 XORs before index 431: ``ERR_OT_WINDOW``
+       in each
+   * - ``illegal`` (grade)
+     - ``stall_fault_kind``, ``_instruction``, ``_config``, ``_second``,
+       ``_third``, ``_tlast_0`` to ``_tlast_2``
+     - Corrections 0 to 3, INPUTs of labels 0 to 114 and beat 0 of
+       correction 4, then a kind-3 beat, an instruction beat or a
+       configuration beat, or beat 1 and then a kind-3 beat, or beats 1 and
+       2 and then a kind-3 beat: code 10 with [63:32] zero. TLAST on beat 0,
+       1 or 2 of correction 4: ``ERR_CORRECTION_LENGTH``
+   * - ``reset``
+     - ``shift_traffic_0`` to ``_23``, ``shift_after``
+     - 24 rounds of a configuration and garbler INPUTs, ANDs, XORs and
+       OUTPUTs in flight, then ``clk`` stopped low, mode shift for 4 to 200
+       ``scan_clk`` cycles with every other input random, and a return to
+       mode func with ``rst_n`` low for 4 edges. The design's assertions stay
+       on throughout. A last session is checked in full
+
+On the RTL of releases 1.1 and 2.4 these runs fail as the faults show at the
+ports: ``order_timing_take`` ends in code 9 where 6 is expected, the four
+``stall_fault`` programs of another kind end in code 1 or 4, and the shift
+rounds stop in the hash unit with ``seq_start1 without seq_want and
+seq_free1``. On the new RTL every run passes, and the ``reset`` run also
+passes on the netlists, whose scan chains the shift loads. The model now
+decides the stall when a beat of another kind follows beat 0 or beat 1 of a
+packet that must stall, after the length checks of the packet's own beats.
+
+Planted faults in the new sources, each caught by the bench:
+``order_refused_while_moving`` (the refusal on any status),
+``hash_checks_in_shift`` (the checks armed by the internal reset alone),
+``stall_error_first`` (a beat of another kind posted at once) and
+``stall_marker_head_code`` (the marker with the held beat's code). The
+faults of release 2.4's detector without its sequencer term and of the
+detector dropped are rebased onto the changed detector.
+
 Known gaps
 ==========
 
@@ -613,6 +675,12 @@ Known gaps
 - The design's assertions run in sign-off only in Verilator, from a start of
   zeros. The four-state runs of the bench, in which every run passes with no
   assertion fired, are made by hand.
+- The stall cases of release 2.5 share one prefix, correction 4 behind
+  labels 0 to 114; the held beat's timing is checked on the record and its
+  code, not on the cycle.
+- The shift rounds judge the design's assertions on the RTL only. On the
+  netlists, which carry no assertion, the same runs show only that the
+  engine works after each reset.
 - The label interval is steady only if the program runs well past the
   measurement window. The workload consumes 1,152 labels for a window of
   labels 128 to 640.

@@ -15,7 +15,10 @@ placement out again on a designed clock tree (runs r18 and r19). Release
 Release 2.3 adds 48 spare cell modules to release 2.2's layout as an ECO,
 with no RTL change (runs r22 and r23). Release 2.4 makes the correction stall
 an error through ``eco/correction_stall.patch``, in spare cells and metal
-alone on release 2.3's layout (run r24).
+alone on release 2.3's layout (run r24). Releases 1.2 and 2.5 mend three
+faults seen at the ports through ``eco/port_faults.patch`` and
+``eco/stall_first.patch`` and lay both lines out afresh from their sources
+(runs r26 and r27).
 
 Each row is a run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derate and 30 ps setup uncertainty, read from the flow's
@@ -298,3 +301,14 @@ of each run is in the file that the first column names.
      - 0
      - 40,693 synthesized, 48,343 placed
      - 8,639.3
+   * - `r26 <r26_port_faults.rst>`_
+     - 73d8206 (records of releases 1.2 and 2.5)
+     - release 1.2 and the grade's layouts A to C and a trial in the working
+       build, both sign-offs SIGNOFF PASS
+     - +16.6 / +4.7 (sign-off)
+     - 0
+     - +12.4 / +9.0 (sign-off)
+     - 13 and 7 global-route edges over their adjusted capacity
+     - 0
+     - 40,265 and 40,426 synthesized; 47,392 and 48,522 placed
+     - 8,412.6 / 8,601.3

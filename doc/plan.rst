@@ -2669,7 +2669,7 @@ The figures are the working build's sign-offs and own checks (run r26).
      - 16 of 841 flops
      - yes
    * - Planted faults caught
-     - 14 of 14
+     - 13 of 13
      - 18 of 18
      - yes
 

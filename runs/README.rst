@@ -312,3 +312,14 @@ of each run is in the file that the first column names.
      - 0
      - 40,265 and 40,426 synthesized; 47,392 and 48,522 placed
      - 8,412.6 / 8,601.3
+   * - `r27 <r27_release25.rst>`_
+     - 73d8206 (clean build); the release commit adds documents
+     - clean build of both releases, make signoff and both release runs,
+       SIGNOFF PASS
+     - +16.6 / +4.7 (sign-off)
+     - 0
+     - +12.4 / +9.0 (sign-off)
+     - as run r26
+     - 0
+     - as run r26
+     - 8,412.6 / 8,601.3

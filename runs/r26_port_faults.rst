@@ -160,7 +160,7 @@ Figures
      - 96.7% / 100%; 99.8% / 99.7%
      - 96.7% / 100%; 99.8% / 99.7%
    * - Planted faults (normal run)
-     - 14 of 14
+     - 13 of 13
      - 18 of 18
    * - Gate-level runs
      - 24 of 24

@@ -313,7 +313,7 @@ of each run is in the file that the first column names.
      - 40,265 and 40,426 synthesized; 47,392 and 48,522 placed
      - 8,412.6 / 8,601.3
    * - `r27 <r27_release25.rst>`_
-     - 73d8206 (clean build); the release commit adds documents
+     - fd62f74 (release; clean build of 73d8206)
      - clean build of both releases, make signoff and both release runs,
        SIGNOFF PASS
      - +16.6 / +4.7 (sign-off)

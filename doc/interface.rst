@@ -423,14 +423,14 @@ packet is taken exactly when L >= 128(t - 4) + 116, with L counted past the
 record follows the records of every instruction ahead. From release 2.5 the
 stall also comes before the fault of a beat of another kind, or of kind 3,
 right behind beat 0 or beat 1 of the packet, which release 2.4 reported in its
-place. A correction beat with a fault of its own fails with that fault
-(Errors). A breach of rule c that keeps L at or above that bound is absorbed
-and completes with the same records in the same cycles as a stream that keeps
-the rule. A skipped index k ends in ``ERR_CORRECTION_STALL`` at the first
-correction packet t with 128(t - 4) + 116 > k, unless an INPUT 256 or more past
-k stands ahead of that packet, which fails with ``ERR_OT_WINDOW`` first. Rule c
-stands as written, because it is the rule that you can keep without knowing the
-engine's buffers.
+place. Correction beat 0, 1 or 2 with a fault of its own fails with that fault,
+and a later beat of the packet is never examined (Errors). A breach of rule c
+that keeps L at or above that bound is absorbed and completes with the same
+records in the same cycles as a stream that keeps the rule. A skipped index k
+ends in ``ERR_CORRECTION_STALL`` at the first correction packet t with
+128(t - 4) + 116 > k, unless an INPUT 256 or more past k stands ahead of that
+packet, which fails with ``ERR_OT_WINDOW`` first. Rule c stands as written,
+because it is the rule that you can keep without knowing the engine's buffers.
 
 Correction order
 ================
@@ -584,8 +584,9 @@ beat, a cut-short packet on the beat of the other kind). When one beat shows
 several faults, the code is the first that applies in this order:
 ``ERR_KIND``, the length error of the open packet, ``ERR_NOT_CONFIGURED``,
 ``ERR_OFFSET_BIT0``, the length error of the beat's own packet. A correction
-beat with a fault of its own fails with that fault and never ends in
-``ERR_CORRECTION_STALL``. An INPUT with a bad format fails with
+beat 0, 1 or 2 with a fault of its own fails with that fault and never ends
+in ``ERR_CORRECTION_STALL``. A later beat of a correction packet that stalls
+is never examined. An INPUT with a bad format fails with
 ``ERR_INPUT_FORMAT`` before its index is looked at, and an evaluator INPUT is
 checked for the window, then the correction order, then a consumed label.
 

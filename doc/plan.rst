@@ -2588,11 +2588,11 @@ The read-out term holds only while the load stands at column 0 of a new
 tile, so a held beat behind a packet that loads in mid-packet waits only
 until the FIFO drains and then posts its own error. The stall marker writes
 a zero code into the first slot, so the record leaves with code 10 whatever
-the held beat's code. A correction beat with a fault of its own is posted at
-once, as before, and never ends in ``ERR_CORRECTION_STALL``. With legal
-beats the stall state, the filter and the record cycles are release 2.4's.
-Release 1.2 has no stall detector, and a stream that stalls it waits until
-reset as in release 1.1.
+the held beat's code. Correction beat 0, 1 or 2 with a fault of its own is
+posted at once, as before, and never ends in ``ERR_CORRECTION_STALL``. With
+legal beats the stall state, the filter and the record cycles are release
+2.4's. Release 1.2 has no stall detector, and a stream that stalls it waits
+until reset as in release 1.1.
 
 The hash unit's checks in mode shift
 ------------------------------------
